@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and each finding was shown with a concrete failing case and fixed in the plan.
 Findings C1 and C2 come from a second review of the plan made after the
-interface specification was written. The findings are listed below with the
+interface specification was written. Finding L1 comes from the first full
+sign-off run of the layout and changed the floorplan. The findings are listed below with the
 test or run that covers each one.
 
 .. list-table:: Review findings
@@ -146,3 +147,16 @@ test or run that covers each one.
      - +test=reset_pin, +test=reset_soft (DET_RST while the lanes read an event, and a frame in
        the first cycle after the release)
      - passes (signoff bench, 01e39bc)
+   * - L1 The shared histogram channel cannot hold four pipelines
+     - Two SRAM rows facing a 100 um channel leave 80 um of rows for four
+       banks of about 23,500 um2 each. Placement put about half of each bank
+       outside the channel, its nets detoured around the SRAM rows, and the
+       routed chip missed setup by 4.99 ns with 6.7 ns of slew at the slow
+       corner (run signoff_full1).
+     - High
+     - Both rows face south. The upper banks sit in a 150 um channel and the
+       lower banks in the open core below their SRAMs, so that no bank net
+       crosses an SRAM row.
+     - Floorplan target script (orientation, histogram channel) and the
+       routed run that follows
+     - open

@@ -369,14 +369,19 @@ puts the macro pins on the south edge.
    Gate engines      engines and resolver, west of u_gmem                         short vertex path
    East strip        u_gmem0..1, east edge, lower half        R270, pins west     sort pad wires cross on Metal5
    Sort transmitter  east edge, above u_gmem1                                     one clock branch beside sort_clk
-   North block       u_hist0..3, two rows, north edge         lower MX, upper R0  pins face the 100 um channel
+   North block       u_hist0..3, two rows, north edge         R0, pins south      each bank below its own SRAM row
    Southwest corner  clock entry, resets, SPI, BIST, scan                         next to the clock and SPI pads
    ================  =======================================  ==================  =====================================
 
 The south strip is 3 x 416.64 + 2 x 40 = 1,330 um long and ends about 270 um
 short of the east edge. The north block is 2 x 685.49 + 40 = 1,411 um wide and
-2 x 219.77 + 100 = 540 um high, and the four read-modify-write pipelines sit in
-its channel, fed from the ends. Channels between macros are at least 40 um
+2 x 219.77 + 150 = 590 um high. Both rows face south. The pipelines of
+u_hist2 and u_hist3 sit in the 150 um channel between the rows, fed from its
+ends and through the 40 um gap of the lower row, and those of u_hist0 and
+u_hist1 sit in the open core below the lower row. In the first routed layout
+the rows faced a shared 100 um channel that could not hold all four
+pipelines, so half of each lower bank was placed south of its SRAM and its
+nets detoured around the row (run signoff_full1). Channels between macros are at least 40 um
 wide, with soft blockages at their mouths. The flow places pads, macros and
 pins by query from these tables.
 

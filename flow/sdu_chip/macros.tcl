@@ -51,7 +51,8 @@ for {set m 0} {$m < 3} {incr m} {
 lassign [sram_size [dict get $sram u_evbuf]] evbuf_width evbuf_height
 place_sram [dict get $sram u_evbuf] 0 [expr {($core_side - $evbuf_width) / 2}] $orientation(u_evbuf)
 
-# North block: two rows facing the histogram channel, pins toward it, centred
+# North block: both rows face south, so that the lower banks sit in the
+# open core below their SRAMs and the upper banks in the channel, centred
 # but clear of the west strip
 lassign [sram_size [dict get $sram u_hist0]] hist_width hist_height
 set hist_west [expr {max(($core_side - 2 * $hist_width - $macro_channel_um) / 2, $evbuf_height + $macro_channel_um)}]

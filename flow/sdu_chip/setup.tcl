@@ -96,14 +96,14 @@ set sram_plan {
   u_evbuf west  R90   east
   u_gmem0 east  MXR90 west
   u_gmem1 east  MXR90 west
-  u_hist0 -     MX    north
-  u_hist1 -     MX    north
+  u_hist0 -     R0    south
+  u_hist1 -     R0    south
   u_hist2 north R0    south
   u_hist3 north R0    south
 }
 set macro_halo_um     10.0
 set macro_channel_um  40.0
-set hist_channel_um   100.0
+set hist_channel_um   150.0
 set sort_tx_band_um   150.0
 set mtx_strip_west_um 260.0
 
@@ -149,6 +149,7 @@ set cts_root_buffer   sg13g2_buf_16
 # The Liberty fanout limit of 8 holds for clock nets too, so a leaf
 # cluster takes 8 sinks at most.
 set cts_cluster_size  8
+set clock_fanout_limit 8
 set cts_cluster_um    100
 set cts_buffer_um     300
 
