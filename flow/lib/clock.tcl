@@ -71,6 +71,41 @@ proc clock_buffer {name master x y input loads} {
   return $net
 }
 
+# The tree builder can leave its first buffer on a gated net with more
+# loads than the kit's fanout limit of 8. Each such net gets one buffer
+# for each group of nearby loads, taken in order along the longer side.
+proc clock_split_fanout {nets limit master} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst clock_split_$count] ne "NULL"} {
+    incr count
+  }
+  set first $count
+  foreach net $nets {
+    set loads [clock_loads $net]
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set points [lmap iterm $loads {list $iterm {*}[clock_centre $iterm]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -real -index [expr {$wide ? 1 : 2}] $points]
+    set groups [expr {int(ceil([llength $points] / double($limit)))}]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    for {set start 0} {$start < [llength $points]} {incr start $size} {
+      set group [lrange $points $start [expr {$start + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+      clock_buffer clock_split_$count $master $x $y $net [lmap point $group {lindex $point 0}]
+      incr count
+    }
+  }
+  puts "clock fanout: [expr {$count - $first}] buffers on nets over $limit loads"
+  return [expr {$count - $first}]
+}
+
 #--------------------------------------------------------------
 # Balancing
 #--------------------------------------------------------------

@@ -134,6 +134,8 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_um -distance_between_buffers $cts_buffer_um \
   -balance_levels -repair_clock_nets -apply_ndr none
+clock_split_fanout [concat $tap_nets [clock_downstream [concat $tap_nets $side_nets] $clock_cells]] \
+  $clock_fanout_limit $cts_root_buffer
 detailed_placement
 
 # Propagated clocks from here on, with the port budgets counted from the tree
