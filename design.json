@@ -46,7 +46,8 @@
       "+test=hist",
       "+test=limits",
       "+test=reset_pin",
-      "+test=reset_soft"
+      "+test=reset_soft",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,6 +2,7 @@
 # gen_cases.py  Testbench case generator
 #==============================================================
 import argparse
+import copy
 import math
 import os
 import random
@@ -15,14 +16,15 @@ SEED = 0x5D0C
 #==============================================================
 # Case output
 #==============================================================
-def write_case(folder, config, writes, events, lanes):
+def write_case(folder, config, writes, events, lanes, event_gates=None):
     os.makedirs(folder, exist_ok=True)
     loaded, state = sdu.load_writes(writes, lanes)
     results = []
     for areas in events:
         params = sdu.lane_params(state, lanes, [a & 0xFFFFFF for a in areas])
         assert params == sdu.compute_params(config, [a & 0xFFFFFF for a in areas])
-        results.append(sdu.evaluate_params(loaded, params))
+        gates = loaded if event_gates is None else event_gates(loaded, params)
+        results.append(sdu.evaluate_params(gates, params))
 
     with open(os.path.join(folder, 'meta.hex'), 'w') as handle:
         handle.write('%x\n%x\n%x\n' % (len(writes), len(events), lanes))
@@ -32,6 +34,9 @@ def write_case(folder, config, writes, events, lanes):
         handle.writelines('%08x\n' % word for areas in events for word in areas)
     with open(os.path.join(folder, 'expect.hex'), 'w') as handle:
         handle.writelines('%020x\n' % result.expect_word() for result in results)
+    if event_gates is not None:
+        with open(os.path.join(folder, 'params.hex'), 'w') as handle:
+            handle.writelines('%04x\n' % (p & 0xFFFF) for result in results for p in result.params)
     return results
 
 
@@ -215,6 +220,125 @@ def hist_case(rng, lanes, events_count=24):
 
 
 #==============================================================
+# Arcsinh table sweep
+#==============================================================
+# Each output follows one of five detectors through an exact power-of-two
+# scale, x = A x 2^s, so k = 8 e + t of the table moves by 8 s with the
+# mantissa of A unchanged. Detectors 0 to 2 drive shifts -1 to 8, detector
+# 3 shifts -1 to 7, and output 39 takes detector 4 with a scale just below
+# 512, whose top areas drive x to its limit of 2^32 - 1.
+SWEEP_DETECTORS = 5
+SWEEP_CHAINS    = 4
+SWEEP_LINKS     = 5
+SWEEP_TRIANGLE  = ((-1, -1), (0, 1), (1, 0))
+
+
+def sweep_scale(shift, negative):
+    if shift == 8:
+        return -32768, 32768
+    coefficient = -16384 if negative else 16384
+    return coefficient, 256 << shift if shift >= 0 else 128
+
+
+def sweep_outputs():
+    outputs = []
+    for o in range(sdu.OUTPUTS - 1):
+        group, rank = o % 4, o // 4
+        outputs.append((group, rank - 1, rank % 2 == 1))
+    return outputs
+
+
+def sweep_area(rng, exponent, mantissa):
+    step = 1 << (exponent - 3)
+    return (1 << exponent) + mantissa * step + rng.randrange(step)
+
+
+def sweep_points(config, params):
+    """Gate vertices for one event: gate 5 r + i holds the one lattice point
+    (P(10 r + 2 i), P(10 r + 2 i + 1)), and each chain of five ends in a
+    region bit, so the region is 0xF exactly when all 40 parameters match."""
+    gates = copy.deepcopy(config)
+    for g in range(SWEEP_CHAINS * SWEEP_LINKS):
+        x, y = params[2 * g], params[2 * g + 1]
+        gates.gates[g].vertices = ([(x + dx, y + dy) for dx, dy in SWEEP_TRIANGLE]
+                                   + [(0, 0)] * (sdu.VERTICES - len(SWEEP_TRIANGLE)))
+    return gates
+
+
+def sweep_case(rng, lanes):
+    config = sdu.Config()
+    for o, (group, shift, negative) in enumerate(sweep_outputs()):
+        coefficient, reciprocal = sweep_scale(shift, negative)
+        config.coefficients[o][group] = coefficient
+        config.reciprocals[o] = reciprocal
+    config.coefficients[39][4] = -32768
+    config.reciprocals[39] = 65535
+
+    # Every mantissa at exponents 4, 14 and 23 of the area, four a frame.
+    # Detector 3 lacks shift 8, so it takes only exponent 14, whose e = 22
+    # the exponent 23 areas also reach.
+    top = [(23, t) for t in range(8)]
+    low = [(4, t) for t in range(8)]
+    mid = [(14, t) for t in range(8)]
+    wide = top + low + mid[6:]
+    frames = [[wide[3 * i + g] for g in range(3)] + [mid[i]] for i in range(6)]
+    limit_area = (1 << 24) - 1
+
+    events = []
+    for i, frame in enumerate(frames):
+        event = [rng.getrandbits(8) << 24 for _ in range(sdu.DETECTORS)]
+        for d, (exponent, mantissa) in enumerate(frame):
+            event[d] |= sweep_area(rng, exponent, mantissa)
+        event[4] |= limit_area if i == 0 else rng.randrange(1 << 24)
+        events.append(event)
+
+    # x from 1 to 7, the table entries below e = 3
+    event = [rng.getrandbits(8) << 24 for _ in range(sdu.DETECTORS)]
+    for d, area in enumerate((2, 3, 10, 14, 1)):
+        event[d] |= area
+    events.append(event)
+
+    for g in range(SWEEP_CHAINS * SWEEP_LINKS):
+        parent = g - 1 if g % SWEEP_LINKS else None
+        set_gate(config, g, SWEEP_TRIANGLE, xsel=2 * g, ysel=2 * g + 1, parent=parent)
+    config.sort_region = [SWEEP_LINKS * r + SWEEP_LINKS - 1 for r in range(SWEEP_CHAINS)]
+
+    # Only the words of detectors 0 to 4 and the cofactors are written, as
+    # every other detector carries an area of 0.
+    matrix = sdu.matrix_words(config, lanes)
+    keep = [a for a in sorted(matrix) if (a - sdu.ADDR_MATRIX) % sdu.MEMORY_STRIDE >= sdu.COFACTOR_WORD
+            or (a - sdu.ADDR_MATRIX) % 64 < SWEEP_DETECTORS]
+    writes = [(a, matrix[a]) for a in keep]
+    writes += [(sdu.ADDR_GATE_HDR + g, config.gates[g].header()) for g in range(SWEEP_CHAINS * SWEEP_LINKS)]
+    writes.append((sdu.ADDR_SORT_REGION, config.region_word()))
+    return config, writes, events
+
+
+def table_entry(x):
+    x = min(x, (1 << 32) - 1)
+    e = x.bit_length() - 1
+    return 8 * e + ((x << 11) >> (e + 8) & 0x7)
+
+
+def sweep_failures(config, events):
+    entries = set()
+    limited = False
+    for areas in events:
+        for o in range(sdu.OUTPUTS):
+            x = sdu.scale_input(sdu.unmix_one(areas, config.coefficients[o]), config.reciprocals[o])
+            limited |= x == (1 << 32) - 1
+            if x:
+                entries.add(table_entry(x))
+    reachable = {table_entry(x) for x in range(1, 8)} | set(range(24, 256))
+    failures = []
+    if entries != reachable:
+        failures.append('sweep misses table entries %s' % sorted(reachable - entries))
+    if not limited:
+        failures.append('sweep does not reach the limit of x')
+    return failures
+
+
+#==============================================================
 # Main
 #==============================================================
 def main():
@@ -224,10 +348,12 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    for name, build in (('workload', workload), ('parent', parent_case), ('hist', hist_case)):
+    for name, build in (('workload', workload), ('parent', parent_case), ('hist', hist_case),
+                        ('sweep', sweep_case)):
         rng = random.Random('%s-%d' % (name, SEED))
         config, writes, events = build(rng, args.lanes)
-        results = write_case(os.path.join(args.out, name), config, writes, events, args.lanes)
+        points = sweep_points if name == 'sweep' else None
+        results = write_case(os.path.join(args.out, name), config, writes, events, args.lanes, points)
         share, regions, counts = summary(name, results, writes)
 
         if name == 'workload':
@@ -246,6 +372,18 @@ def main():
             bins = {(r.increments[0], r.increments[1]) for r in results}
             if bins != {((True, 0x90), (True, 0x74))}:
                 failures.append('hist events leave the target bins')
+
+        if name == 'sweep':
+            failures += sweep_failures(config, events)
+            if any(r.region != 0xF for r in results):
+                failures.append('sweep gates do not pass their own event')
+            for r in results:
+                for o in range(sdu.OUTPUTS):
+                    for step in (-1, 1):
+                        moved = list(r.params)
+                        moved[o] += step
+                        if sdu.evaluate_params(sweep_points(config, r.params), moved).region == 0xF:
+                            failures.append('sweep gates pass parameter %d moved by %d' % (o, step))
 
     if failures:
         sys.exit('case generation failed: ' + '; '.join(failures))

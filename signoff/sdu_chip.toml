@@ -160,3 +160,25 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+#--------------------------------------------------------------
+# Coverage
+#--------------------------------------------------------------
+# Below e = 3 the mantissa t takes only the bits that x has, so x from 1
+# to 7 selects entries 0, 8, 12, 16, 18, 20 and 22 alone.
+[[coverage.exclude]]
+module = "sdu_asinh_table"
+text   = ["8'd1 :", "8'd2 :", "8'd3 :", "8'd4 :", "8'd5 :", "8'd6 :", "8'd7 :",
+          "8'd9 :", "8'd10 :", "8'd11 :", "8'd13 :", "8'd14 :", "8'd15 :",
+          "8'd17 :", "8'd19 :", "8'd21 :", "8'd23 :"]
+reason = "no x selects these entries: for x below 8 the mantissa bits below the leading one are zero"
+
+[[coverage.exclude]]
+module = "sdu_det_rx"
+text   = ["default:"]
+reason = "the state register only takes the six coded states"
+
+[[coverage.exclude]]
+module = "sdu_reset_sync"
+text   = ["test_mode ? rst_n"]
+reason = "test_mode selects the pad reset for scan, which the bench does not run"

@@ -222,6 +222,7 @@ module sdu_chip_tb;
   logic [47:0] setup_mem  [0:MAX_SETUP-1];
   logic [31:0] events_mem [0:MAX_EVENTS*64-1];
   logic [79:0] expect_mem [0:MAX_EVENTS-1];
+  logic [15:0] params_mem [0:MAX_EVENTS*40-1];
   int          n_setup    = 0;
   int          n_events   = 0;
   bit          hist_used  [0:7];
@@ -1373,6 +1374,31 @@ module sdu_chip_tb;
     check_counters();
     check_all_matched();
 
+    // Parents far back: gates 26 and 52 copy gate 0 and become the parents
+    // of gates 31 and 63. Gate 28 copies gate 30, whose outcome is the
+    // opposite one, and gates 54 to 60 are disabled, so a stored result
+    // that a later gate overwrites shows.
+    spi_burst_read(A_GATEMEM, 4);
+    spi_burst_write(A_GATEMEM + 16'd104, 4);
+    spi_burst_write(A_GATEMEM + 16'd208, 4);
+    spi_burst_read(A_GATEMEM + 16'd120, 4);
+    spi_burst_write(A_GATEMEM + 16'd112, 4);
+    spi_write(A_GATE_HDR + 16'd26, setup_value(A_GATE_HDR, 32'h0));
+    spi_write(A_GATE_HDR + 16'd52, setup_value(A_GATE_HDR, 32'h0));
+    spi_write(A_GATE_HDR + 16'd28, setup_value(A_GATE_HDR + 16'd30, 32'h0));
+    spi_write(A_GATE_HDR + 16'd31, (setup_value(A_GATE_HDR + 16'd31, 32'h0) & ~32'h003F_0000) | 32'h001A_0000);
+    spi_write(A_GATE_HDR + 16'd63, 32'h8374_0100);
+    for (int e = 0; e < n_events; e++)
+      expect_mem[e][73] = expect_mem[e][75];
+    start_run();
+    t0 = $realtime + 100.0;
+    for (int k = 0; k < n_events; k++)
+      offer_at(k, t0 + real'(k) * 448.0 * period_ns, EXP_MODEL, TAG_RATED);
+    wait_words();
+    stop_run();
+    check_counters();
+    check_all_matched();
+
     // Lanes against each other: outputs 0 to 5 get the same coefficients and
     // cofactor, so equal parameters, which four equality gates compare. Only
     // detectors 0 to 15 carry an area, so only their words are written.
@@ -1406,6 +1432,56 @@ module sdu_chip_tb;
       offer_at(k, t0 + real'(k) * 448.0 * period_ns, EXP_MODEL, TAG_RATED);
     wait_words();
     stop_run();
+    check_counters();
+    check_all_matched();
+  endtask
+
+  //============================================================
+  // Run: sweep
+  //============================================================
+  // Every reachable arcsinh table entry and the limit of x, over seven
+  // events. Before each event the first 20 gates are loaded with triangles
+  // that hold only the lattice point (P(2g), P(2g + 1)) of the model's
+  // parameters, chained in fives, so each region bit is set exactly when
+  // the ten parameters of its chain are right.
+  task automatic load_points(input int e);
+    logic [15:0] x;
+    logic [15:0] y;
+    for (int g = 0; g < 20; g++) begin
+      x = params_mem[40 * e + 2 * g];
+      y = params_mem[40 * e + 2 * g + 1];
+      spi_buf[0] = {y - 16'd1, x - 16'd1};
+      spi_buf[1] = {y + 16'd1, x};
+      spi_buf[2] = {y, x + 16'd1};
+      spi_burst_write(A_GATEMEM + 16'(512 * (g % 2) + 8 * (g / 2)), 3);
+    end
+  endtask
+
+  task automatic run_sweep();
+    logic [31:0] v;
+    load_case("sweep");
+    params_mem[n_events*40-1] = '1;
+    $readmemh("tests/cases/sweep/params.hex", params_mem, 0, n_events * 40 - 1);
+    if (params_mem[n_events*40-1] == '1) begin
+      fail("case sweep: params.hex is shorter than meta.hex says");
+      finish_run();
+    end
+    det_paused = 1'b1;
+    apply_setup(1'b0);
+    for (int e = 0; e < n_events; e++) begin
+      det_paused = 1'b1;
+      load_points(e);
+      spi_read(A_GATEMEM + 16'h200 + 16'd73, v);
+      if (v !== {params_mem[40 * e + 39] + 16'd1, params_mem[40 * e + 38]})
+        fail($sformatf("gate 19 vertex 1 reads %h before event %0d", v, e));
+      det_paused = 1'b0;
+      ->det_resume;
+      #(4.0 * det_period_ns);
+      start_run();
+      offer_at(e, $realtime + 50.0, EXP_EVAL, TAG_NONE);
+      wait_words();
+      stop_run();
+    end
     check_counters();
     check_all_matched();
   endtask
@@ -1820,6 +1896,10 @@ module sdu_chip_tb;
     offer_after(3, 600.0, EXP_MODEL, TAG_NONE);
     wait_words();
     frame_errors++;
+    offer(20, $realtime + 50.0, -1.0, 63, EXP_ABORT, TAG_NONE, f);
+    offer_after(21, 600.0, EXP_MODEL, TAG_NONE);
+    wait_words();
+    frame_errors++;
     offer(4, $realtime + 50.0, -1.0, 70, EXP_ABORT, TAG_NONE, f);
     offer_after(5, 600.0, EXP_MODEL, TAG_NONE);
     wait_words();
@@ -2200,6 +2280,7 @@ module sdu_chip_tb;
       "limits":     begin det_period_ns = 20.0;  det_phase_ns = 9.61;  watchdog_ns = 8.0e6;  end
       "reset_pin":  begin det_period_ns = 20.04; det_phase_ns = 11.07; watchdog_ns = 8.0e6;  end
       "reset_soft": begin det_period_ns = 20.0;  det_phase_ns = 17.3;  watchdog_ns = 8.0e6;  end
+      "sweep":      begin det_period_ns = 20.0;  det_phase_ns = 6.43;  watchdog_ns = 8.0e6;  end
       default: begin
         $display("unknown test %s", test_name);
         errors = errors + 1;
@@ -2229,6 +2310,7 @@ module sdu_chip_tb;
       "limits":     run_limits();
       "reset_pin":  run_reset_pin();
       "reset_soft": run_reset_soft();
+      "sweep":      run_sweep();
       default: ;
     endcase
     wait_cycles(100);
