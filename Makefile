@@ -88,12 +88,15 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 #--------------------------------------------------------------
 # Clock tree, routing and finish
 #--------------------------------------------------------------
-CTS_IN      := $(BUILD)/3_place.odb $(FLOW_LIB) $(FLOW)/clock.tcl $(SDC_FILES)
+CTS_IN      := $(BUILD)/3_place.odb $(FLOW_LIB) $(FLOW)/clock.tcl flow/lib/clock.tcl $(SDC_FILES)
 ROUTE_IN    := $(BUILD)/4_cts.odb $(FLOW_LIB) $(FLOW)/route.tcl $(SDC_FILES)
-FINISH_IN   := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py $(SDC_FILES)
+ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl flow/lib/clock.tcl \
+               flow/lib/eco.tcl $(SDC_FILES)
+FINISH_IN   := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py $(SDC_FILES)
 
 cts:     $(BUILD)/4_cts.odb
 route:   $(BUILD)/5_route.odb
+eco:     $(BUILD)/5_2_eco.odb
 finish:  $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 
@@ -103,7 +106,10 @@ $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
 $(STAMPS)/route.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(ROUTE_IN),$(SDC) $(shell openroad -version))
 
-$(STAMPS)/finish.hash: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(ECO_IN),$(SDC) $(shell openroad -version))
+
+$(STAMPS)/finish.hash: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$(FINISH_IN),$(SDC) $(shell openroad -version) $(shell $(KLAYOUT) -v))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
@@ -114,17 +120,17 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	$(call run_stage,5_route,$(OPENROAD) $(FLOW)/route.tcl)
 	@grep -E "^(route:|timing:|hold|clock 5_route)" $(LOGS)/5_route.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish.hash
-	$(call run_stage,6_final,$(OPENROAD) $(FLOW)/finish.tcl)
-	@grep -E "^(finish checks|timing:|gds:)" $(LOGS)/6_final.log
+# The repair round on the routed database takes the last slew, setup and
+# hold misses, and routes every net again.
+$(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW)/eco.tcl)
+	$(call run_stage,5_2_eco_route,$(OPENROAD) $(FLOW)/eco_route.tcl)
+	@grep -E "^(eco|timing:|hold|clock 5_2_eco)" $(LOGS)/5_2_eco.log
+	@grep -E "^(eco|route:|timing:|hold)" $(LOGS)/5_2_eco_route.log
 
-# A repair round on the routed database, run only when asked for. It
-# writes 6_final again from the repaired database.
-eco: $(BUILD)/6_final.odb
-	$(call run_stage,7_eco,$(OPENROAD) $(FLOW)/eco.tcl)
-	$(call run_stage,7_eco_finish,env FINISH_FROM=7_eco $(OPENROAD) $(FLOW)/finish.tcl)
-	@grep -E "^(eco|route:|timing:|hold)" $(LOGS)/7_eco.log
-	@grep -E "^(finish checks|gds:)" $(LOGS)/7_eco_finish.log
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish.hash
+	$(call run_stage,6_final,env FINISH_FROM=5_2_eco $(OPENROAD) $(FLOW)/finish.tcl)
+	@grep -E "^(finish checks|timing:|gds:)" $(LOGS)/6_final.log
 
 #--------------------------------------------------------------
 # Checks and pictures
@@ -155,17 +161,18 @@ include verify.mk
 #==============================================================
 # Own checks beyond sign-off
 #==============================================================
-# Scan shift and current density read the final database, clock checks
-# the latest database with a tree, and current density reads the IR run
-# of sign-off. Scan shift falls back to the placed database until the
-# final one exists. Run all four with make -k own-checks.
+# Scan shift, the layer check and the floorplan targets read the final
+# database, clock checks the latest database with a tree, and current
+# density reads the IR run of sign-off. Scan shift falls back to the
+# placed database until the final one exists. Run them all with
+# make -k own-checks.
 CHECK_DB    ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_place.odb)
 CLOCK_DB    ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb))
 SIGNOFF_IR  ?= build/signoff/$(DESIGN)/ir
 CHECK_SPEF  ?= $(if $(filter %6_final.odb,$(CLOCK_DB)),$(wildcard build/signoff/$(DESIGN)/parasitics))
 CHECK_TOOL  := openroad -exit -no_init -threads 4
 
-.PHONY: scan-shift reset-x check-clock check-current own-checks
+.PHONY: scan-shift reset-x check-clock check-current check-layers check-final own-checks
 
 scan-shift:
 	python3 -B scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(CHECK_DB))
@@ -179,4 +186,10 @@ check-clock:
 check-current:
 	python3 -B scripts/check_current.py --database $(BUILD)/6_final.odb --ir $(SIGNOFF_IR)
 
-own-checks: scan-shift reset-x check-clock check-current
+check-layers: $(BUILD)/6_final.odb
+	python3 -B scripts/check_layers.py $(BUILD)/6_final.def
+
+check-final: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+own-checks: scan-shift reset-x check-clock check-current check-layers check-final
