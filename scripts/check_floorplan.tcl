@@ -226,7 +226,7 @@ foreach inst [$block getInsts] {
   }
 }
 # Next element of a chain: the scan input or scan output pad that a net
-# reaches directly or through repair buffers
+# reaches directly or through repair buffers and hold delay cells
 proc chain_next {net} {
   set queue [list $net]
   while {[llength $queue]} {
@@ -237,7 +237,7 @@ proc chain_next {net} {
       if {$name eq "SCD" || ($name eq "c2p" && [$iterm getInst] in $::scan_out_pads)} {
         return [$iterm getInst]
       }
-      if {[string match sg13g2_buf_* [$master getName]] && [$iterm isInputSignal]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$iterm isInputSignal]} {
         lappend queue [[[$iterm getInst] findITerm X] getNet]
       }
     }
