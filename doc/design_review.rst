@@ -159,4 +159,6 @@ test or run that covers each one.
        crosses an SRAM row.
      - Floorplan target script (orientation, histogram channel) and the
        routed run that follows
-     - open
+     - passes: every bank placed whole beside its SRAM, and sign-off setup
+       at slow -0.376 ns against -4.99 ns (run signoff_full2, c8badd0);
+       the remaining setup misses are read paths into u_regs

@@ -488,3 +488,22 @@ workload run. The project's scripts check clock insertion delay and skew,
 current density, scan shift, the floorplan, and the absence of unknown
 control outputs after reset. The figures in this plan are estimates, and the
 measured ones are kept in the run records.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit bdea4c7. The outline below was set by the
+first synthesis at six lanes and holds in run route_hist_south, whose
+sign-off run signoff_full2 reads a die area of 7,246,864 um2.
+
+.. table:: Frozen outline
+
+   ========  ======================================  ===============
+   Outline   Corners (um)                            Size (um)
+   ========  ======================================  ===============
+   Die       (0, 0) to (2692, 2692)                  2692 x 2692
+   Core      (362.88, 362.88) to (2328.48, 2328.48)  1965.6 x 1965.6
+   ========  ======================================  ===============
+
+After freeze an RTL change needs a reason from a report, a review finding
+or a failing test, given in its commit.

@@ -24,6 +24,11 @@ Area is the standard-cell area, buffers and ties included.
    route_grt_repair, new   route      -1.649    -4.498     -0.141     0         0    1,158,821
    eco_first               eco        -1.648    -11.925    -0.691     0         0    --
    signoff_full1           sign-off   -4.991    --         -0.461     0         --   --
+   route_hist_south        placement  0.309     0.000      -0.188     --        --   978,488
+   route_hist_south        clock      0.112     0.000      0.050      --        --   990,276
+   route_hist_south        route      0.054     0.000      -0.103     0         0    --
+   signoff_full2           sign-off   -0.376    -4.315     -0.282     0         41   1,166,300
+   eco_signoff_parasitics  eco        -0.671    -11.037    -0.102     0         0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -55,3 +60,10 @@ The run times of the stages on 8 threads were 33 s for synthesis, 7 s for
 the floorplan, 38 s to global placement and 120 s for the whole placement
 stage, so the CI flow (synthesis through global placement) takes under
 two minutes.
+
+The route_hist_south rows use the flow's nominal extraction from the route
+row on. The signoff_full2 row is sign-off's own: its hold column is the
+worst mode (shift), its DRC column counts the density windows of the DRC
+deck, and its area is sign-off's cell area with fill cells. The
+eco_signoff_parasitics row is sign-off's timing of the repaired chip, its
+DRC column the router's markers.
