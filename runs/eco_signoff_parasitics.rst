@@ -76,4 +76,7 @@ routing, and the incremental detailed route of this design stops on
 wires into the rotated SRAM pins (DRT-1010). The own checks on the final
 database passed for scan shift (four chains of 1,974 flops), the
 floorplan and scan targets and the routing layers; check_clock failed
-(insertion 3.605 ns, skew 0.884 ns at slow).
+(insertion 3.605 ns, skew 0.884 ns at slow). On the final GDS of this
+stage (``--only lvs,antenna,ir``) LVS passed 27 of 27 items, the antenna
+check passed and the IR drop was 0.47% on VDD and 0.40% on VSS. DRC,
+gate-level simulation and the rtl check were not run on it.
