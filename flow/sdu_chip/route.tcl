@@ -26,16 +26,19 @@ puts "route: global route without overflow"
 # Repair with routed wire loads. Nets that detour around the SRAMs come
 # out far longer than placement estimated, so slew and setup are repaired
 # first, then hold at both corners, then setup where hold buffers took
-# it. The changed nets are routed again.
+# it. The changed nets are routed again. Sign-off's slow corner scales
+# the extracted capacitance by 1.12, which read about 0.4 ns worse than
+# the global-route estimate, so setup is repaired with a margin.
+set grt_setup_margin_ns 0.2
 global_route -start_incremental
 estimate_parasitics -global_routing
 flow_report_timing 5_1_grt_before global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 75 \
+repair_timing -setup -setup_margin $grt_setup_margin_ns -repair_tns 100 -max_utilization 75 \
   -sequence unbuffer,sizeup,swap,buffer,clone
 repair_timing -hold -hold_margin $hold_margin_ns -max_utilization 75
-repair_timing -setup -setup_margin 0.0 -max_utilization 75 -sequence sizeup,swap,buffer
+repair_timing -setup -setup_margin $grt_setup_margin_ns -max_utilization 75 -sequence sizeup,swap,buffer
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental

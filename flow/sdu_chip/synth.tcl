@@ -19,9 +19,13 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design_top {
 setattr -unset init
 hierarchy -check -top $design_top
 
-# Generic synthesis, hierarchy kept
-synth -top $design_top -noabc
+# Generic synthesis, hierarchy kept. State machines keep the RTL's
+# encoding and flops take the names of the nets they drive, so that the
+# final netlist can be matched to the RTL register by register.
+synth -top $design_top -noabc -nofsm
 opt_clean -purge
+splitnets
+yosys rename -wire t:*DFF*
 
 # Flops, then logic, on the slow corner
 set dont_use_args [concat {*}[lmap cell $synth_dont_use {list -dont_use $cell}]]
