@@ -90,9 +90,10 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 #--------------------------------------------------------------
 CTS_IN      := $(BUILD)/3_place.odb $(FLOW_LIB) $(FLOW)/clock.tcl flow/lib/clock.tcl $(SDC_FILES)
 ROUTE_IN    := $(BUILD)/4_cts.odb $(FLOW_LIB) $(FLOW)/route.tcl $(SDC_FILES)
-ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl $(FLOW)/eco_route.tcl flow/lib/clock.tcl \
+ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl flow/lib/clock.tcl \
                flow/lib/eco.tcl $(SDC_FILES)
-FINISH_IN   := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py $(SDC_FILES)
+FINISH_IN   := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py flow/lib/metal_fill.py \
+               flow/lib/eco.tcl $(SDC_FILES)
 
 cts:     $(BUILD)/4_cts.odb
 route:   $(BUILD)/5_route.odb
@@ -121,12 +122,10 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	@grep -E "^(route:|timing:|hold|clock 5_route)" $(LOGS)/5_route.log
 
 # The repair round on the routed database takes the last slew, setup and
-# hold misses, and routes every net again.
+# hold misses, and routes every net again along its global route.
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW)/eco.tcl)
-	$(call run_stage,5_2_eco_route,$(OPENROAD) $(FLOW)/eco_route.tcl)
-	@grep -E "^(eco|timing:|hold|clock 5_2_eco)" $(LOGS)/5_2_eco.log
-	@grep -E "^(eco|route:|timing:|hold)" $(LOGS)/5_2_eco_route.log
+	@grep -E "^(eco|route:|timing:|hold|clock 5_2_eco)" $(LOGS)/5_2_eco.log
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish.hash
 	$(call run_stage,6_final,env FINISH_FROM=5_2_eco $(OPENROAD) $(FLOW)/finish.tcl)
