@@ -47,3 +47,62 @@ proc eco_count_changed {before} {
   }
   return $changed
 }
+
+# Pins of each signal net, to find the nets that a repair changed
+proc eco_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Wires of the nets whose pins changed, or whose cells were added,
+# resized or moved, are removed, so that they are routed again and no
+# stale wire is extracted.
+proc eco_unroute_changed {cells_before nets_before} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach {name state} [eco_cells] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set changed [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach {name pins} [eco_nets] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Every signal net with two pins or more needs a global route guide
+# before its wire is routed again from the guides.
+proc eco_check_guides {} {
+  set missing 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0 && [llength [$net getBTerms]] == 0} {
+      puts "no guide: [$net getName]"
+      incr missing
+    }
+  }
+  return $missing
+}

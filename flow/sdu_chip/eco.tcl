@@ -18,8 +18,12 @@ flow_report_timing 5_2_eco_before extracted
 flow_report_register_hold 5_2_eco_before
 flow_report_clock 5_2_eco_before {slow fast}
 
+# The global routes of the routed chip are loaded, so that only the
+# nets that the repair changes get new ones.
 remove_fillers
+global_route -start_incremental
 set before [eco_cells]
+set nets_before [eco_nets]
 
 #--------------------------------------------------------------
 # Balance chain ends
@@ -41,78 +45,6 @@ foreach inst [$block getInsts] {
 puts "eco: $chains balance chain ends made stronger"
 
 #--------------------------------------------------------------
-# Detector port registers
-#--------------------------------------------------------------
-# The pad's falling output is about 1 ns slower than its rising one at
-# the slow corner, so the low-half capture flops of the DDR bus are
-# clocked 1.3 ns after the rising ones. The rising port registers get a
-# delay chain in front of their clock pins up to the latest falling one.
-set det_period [get_property [get_clocks det_clk] period]
-set port_regs {}
-set queue {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^det_(data\[\d+\]|frame)$} [$bterm getName]]} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      set output [[$iterm getInst] findITerm p2c]
-      if {$output ne "NULL"} {
-        lappend queue [list [$output getNet] 0]
-      }
-    }
-  }
-}
-while {[llength $queue]} {
-  lassign [lindex $queue 0] net depth
-  set queue [lrange $queue 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match *dfrbp* [[$inst getMaster] getName]]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        set clock_pin [get_pins [$inst getName]/CLK]
-        set arrival [get_property $clock_pin arrival_max_rise]
-        if {$arrival > $det_period / 2} {
-          set arrival [expr {$arrival - $det_period / 2}]
-        }
-        dict set port_regs [$inst getName] $arrival
-      }
-    } elseif {$depth < 8} {
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-}
-if {[dict size $port_regs] != 25} {
-  error "[dict size $port_regs] detector port registers found, 25 expected"
-}
-set latest [tcl::mathfunc::max {*}[dict values $port_regs]]
-set groups {}
-dict for {name arrival} $port_regs {
-  if {$latest - $arrival > $balance_tolerance_ns} {
-    set iterm [[$block findInst $name] findITerm CLK]
-    dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
-  }
-}
-set count 0
-dict for {net_name members} $groups {
-  set pins  [lmap member $members {lindex $member 0}]
-  set early [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
-  set steps [expr {int(round(($latest - $early) / $balance_step_ns))}]
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [clock_centre $iterm] 0}]] / [llength $pins]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [clock_centre $iterm] 1}]] / [llength $pins]}]
-  set net [$block findNet $net_name]
-  for {set i 0} {$i < $steps} {incr i} {
-    set net [clock_buffer clock_port_$count $balance_buffer $x $y $net $pins]
-    incr count
-  }
-}
-puts [format "eco: %d detector port registers, latest %.3f ns, %d delay buffers" [dict size $port_regs] $latest $count]
-
-#--------------------------------------------------------------
 # Repair
 #--------------------------------------------------------------
 # The corner parasitics give sign-off's own worst setup slack on the
@@ -127,6 +59,76 @@ repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
 repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-
+flow_report_timing 5_2_eco_repair extracted
+flow_report_register_hold 5_2_eco_repair
 puts "eco: [eco_count_changed $before] cells added, resized or moved"
+
+#--------------------------------------------------------------
+# Shift-mode hold
+#--------------------------------------------------------------
+# In shift mode the test clock muxes put the det_clk and spi_sclk flops
+# on clk, so hold from core flops into their scan inputs is timed only
+# with the shift constraints. Their clocks replace the functional ones
+# in this session: the global router's incremental state does not
+# survive a second session (GRT-0183 on the next incremental route).
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+foreach clock [all_clocks] {
+  delete_clock $clock
+}
+unset_case_analysis [get_ports scan_in*]
+flow_read_sdc constraints/shift.sdc
+flow_report_timing 5_2_eco_shift_before extracted
+set shift_before [eco_cells]
+repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
+detailed_placement
+flow_report_timing 5_2_eco_shift extracted
+puts "eco: [eco_count_changed $shift_before] cells added or moved for shift hold"
+
+# Changed nets get new global routes; the others keep the route stage's
+set unrouted [eco_unroute_changed $before $nets_before]
+global_route -end_incremental
+puts "eco: $unrouted nets with new global routes"
 flow_save 5_2_eco_repair
+
+#--------------------------------------------------------------
+# Routing and fill
+#--------------------------------------------------------------
+# Every wire is routed again along the global routes, which keeps the
+# route stage's topology for nets that no repair touched. Routing only
+# the changed nets stopped on wires of untouched nets (DRT-1010,
+# non-orthogonal wire), and a new global route of every net lengthened
+# the read-data nets into u_regs by 0.3 ns.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set missing [eco_check_guides]
+if {$missing} {
+  error "$missing nets have no global route"
+}
+repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
+for {set round 0} {$antennas && $round < $antenna_route_rounds} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
+}
+check_placement -verbose
+flow_save 5_2_eco
+puts "route: [flow_count_markers $report_dir/eco_drc.rpt] DRC markers after the repair round, antenna check [expr {$antennas ? "failing" : "clean"}]"
+
+eco_read_corners 5_2_eco
+flow_report_timing 5_2_eco_shift_routed extracted
+flow_report_register_hold 5_2_eco_shift_routed
