@@ -89,6 +89,17 @@ output_ns = [0.0, 5.0]
 name   = ["u_pad_sort_*/pad", "u_pad_spi_miso/pad", "u_pad_stat_*/pad", "u_pad_scan_out_*/pad"]
 reason = "output pads drive the 10 pF board load, which their delay tables cover"
 
+# The low half of each detector word is captured on the falling edge of
+# det_clk. The input pad passes a falling edge 0.7 to 2.4 ns after the
+# pad, by its input slew, and a rising one in 0.13 to 0.37 ns (slow
+# corner tables), so these registers are clocked about 1 ns after the
+# rising-edge port registers, and after clk's registers in shift mode.
+# Their setup and hold at the pins are timed with their own clock
+# arrival like every other port path.
+[[timing.offset]]
+name   = ["u_core/u_path/u_det_rx/low_q*"]
+reason = "falling-edge capture registers of the detector DDR bus, clocked through the pad's slower falling output"
+
 #--------------------------------------------------------------
 # Crossings
 #--------------------------------------------------------------
