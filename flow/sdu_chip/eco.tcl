@@ -51,36 +51,79 @@ puts "eco: $chains balance chain ends made stronger"
 # routed chip. A margin is kept for the routing that follows.
 set eco_setup_margin_ns 0.15
 set eco_hold_margin_ns  0.10
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin_ns -repair_tns 100 -max_utilization 75 \
-  -sequence sizeup,swap,buffer
-repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
-repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+
+proc eco_repair_func {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::eco_setup_margin_ns -repair_tns 100 -max_utilization 75 \
+    -sequence sizeup,swap,buffer
+  repair_timing -hold -hold_margin $::eco_hold_margin_ns -max_utilization 75
+  repair_timing -setup -setup_margin $::eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
+
+# One mode's constraints replace the other's in this session: the global
+# router's incremental state does not survive a second session (GRT-0183
+# on the next incremental route).
+proc eco_use_sdc {sdc} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  foreach clock [all_clocks] {
+    delete_clock $clock
+  }
+  unset_case_analysis [get_ports {scan_in* scan_en test_mode}]
+  flow_read_sdc $sdc
+}
+
+# Every wire is routed again along the global routes, which keeps the
+# route stage's topology for nets that no repair touched. Routing only
+# the changed nets stopped on wires of untouched nets (DRT-1010,
+# non-orthogonal wire), and a new global route of every net lengthened
+# the read-data nets into u_regs by 0.3 ns.
+proc eco_route_all {stage} {
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set missing [eco_check_guides]
+  if {$missing} {
+    error "$missing nets have no global route"
+  }
+  repair_antennas $::antenna_cell -iterations $::antenna_rounds -ratio_margin $::antenna_margin
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  set drc_report $::report_dir/${stage}_drc.rpt
+  set antenna_report $::report_dir/${stage}_antenna.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1
+  set antennas [check_antennas -report_file $antenna_report]
+  for {set round 0} {$antennas && $round < $::antenna_route_rounds} {incr round} {
+    remove_fillers
+    repair_antennas $::antenna_cell -iterations $::antenna_rounds -ratio_margin $::antenna_margin
+    filler_placement $::filler_cells
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $::route_end_iteration -verbose 1
+    set antennas [check_antennas -report_file $antenna_report]
+  }
+  check_placement -verbose
+  flow_save $stage
+  puts "route: [flow_count_markers $drc_report] DRC markers after $stage, antenna check [expr {$antennas ? "failing" : "clean"}]"
+}
+
+eco_repair_func
 flow_report_timing 5_2_eco_repair extracted
 flow_report_register_hold 5_2_eco_repair
 puts "eco: [eco_count_changed $before] cells added, resized or moved"
 
-#--------------------------------------------------------------
-# Shift-mode hold
-#--------------------------------------------------------------
-# In shift mode the test clock muxes put the det_clk and spi_sclk flops
-# on clk, so hold from core flops into their scan inputs is timed only
-# with the shift constraints. Their clocks replace the functional ones
-# in this session: the global router's incremental state does not
-# survive a second session (GRT-0183 on the next incremental route).
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} {
-    delete_generated_clock $clock
-  }
-}
-foreach clock [all_clocks] {
-  delete_clock $clock
-}
-unset_case_analysis [get_ports scan_in*]
-flow_read_sdc constraints/shift.sdc
+# Shift-mode hold. The test clock muxes put the det_clk and spi_sclk
+# flops on clk, so hold from core flops into their scan inputs is timed
+# only with the shift constraints.
+eco_use_sdc constraints/shift.sdc
 flow_report_timing 5_2_eco_shift_before extracted
 set shift_before [eco_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
@@ -88,47 +131,33 @@ detailed_placement
 flow_report_timing 5_2_eco_shift extracted
 puts "eco: [eco_count_changed $shift_before] cells added or moved for shift hold"
 
-# Changed nets get new global routes; the others keep the route stage's
 set unrouted [eco_unroute_changed $before $nets_before]
 global_route -end_incremental
 puts "eco: $unrouted nets with new global routes"
-flow_save 5_2_eco_repair
+eco_route_all 5_2_eco_first
 
 #--------------------------------------------------------------
-# Routing and fill
+# Second round
 #--------------------------------------------------------------
-# Every wire is routed again along the global routes, which keeps the
-# route stage's topology for nets that no repair touched. Routing only
-# the changed nets stopped on wires of untouched nets (DRT-1010,
-# non-orthogonal wire), and a new global route of every net lengthened
-# the read-data nets into u_regs by 0.3 ns.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set missing [eco_check_guides]
-if {$missing} {
-  error "$missing nets have no global route"
-}
-repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
-for {set round 0} {$antennas && $round < $antenna_route_rounds} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
-  filler_placement $filler_cells
-  global_connect
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  set antennas [check_antennas -report_file $report_dir/antenna_eco.rpt]
-}
-check_placement -verbose
-flow_save 5_2_eco
-puts "route: [flow_count_markers $report_dir/eco_drc.rpt] DRC markers after the repair round, antenna check [expr {$antennas ? "failing" : "clean"}]"
+# The repair saw the nets it made only as placement estimates, and some
+# routed far longer (a sg13g2_buf_1 on 262 fF). A second round repairs
+# the extracted routes of the first.
+eco_use_sdc $sdc_func
+eco_read_corners 5_2_eco_second
+flow_report_timing 5_2_eco_second_before extracted
+flow_report_register_hold 5_2_eco_second_before
+remove_fillers
+global_route -start_incremental
+set before [eco_cells]
+set nets_before [eco_nets]
+eco_repair_func
+puts "eco: [eco_count_changed $before] cells added, resized or moved in the second round"
+set unrouted [eco_unroute_changed $before $nets_before]
+global_route -end_incremental
+puts "eco: $unrouted nets with new global routes"
+eco_route_all 5_2_eco
 
 eco_read_corners 5_2_eco
-flow_report_timing 5_2_eco_shift_routed extracted
-flow_report_register_hold 5_2_eco_shift_routed
+flow_report_timing 5_2_eco extracted
+flow_report_register_hold 5_2_eco
+flow_report_clock 5_2_eco {slow fast}
