@@ -47,7 +47,8 @@
       "+test=limits",
       "+test=reset_pin",
       "+test=reset_soft",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

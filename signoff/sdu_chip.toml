@@ -97,7 +97,7 @@ reason = "output pads drive the 10 pF board load, which their delay tables cover
 # Their setup and hold at the pins are timed with their own clock
 # arrival like every other port path.
 [[timing.offset]]
-name   = ["u_core/u_path/u_det_rx/low_q*"]
+name   = ["u_core/u_path/u_det_rx/word_data*_NN_"]
 reason = "falling-edge capture registers of the detector DDR bus, clocked through the pad's slower falling output"
 
 #--------------------------------------------------------------
@@ -192,4 +192,4 @@ reason = "the state register only takes the six coded states"
 [[coverage.exclude]]
 module = "sdu_reset_sync"
 text   = ["test_mode ? rst_n"]
-reason = "test_mode selects the pad reset for scan, which the bench does not run"
+reason = "test_mode selects the pad reset for scan shift, which the bench enters only with rst_n held low"

@@ -2258,6 +2258,142 @@ module sdu_chip_tb;
   endtask
 
   //============================================================
+  // Run: testmode
+  //============================================================
+  localparam real SHIFT_PERIOD_NS = 40.0;
+
+  // Outputs held at their reset values by rst_n, reported once
+  task automatic check_pins_in_reset(inout bit reported);
+    if (reported)
+      return;
+    if (sort_clk !== 1'b0 || sort_valid !== 1'b0 || sort_data !== 16'h0 || spi_miso !== 1'b0 ||
+        {stat_run, stat_overrun, stat_bist_done, stat_bist_fail} !== 4'h0) begin
+      reported = 1'b1;
+      fail($sformatf("rst_n low in scan shift: sort_clk=%b sort_valid=%b sort_data=%h spi_miso=%b status=%b",
+                     sort_clk, sort_valid, sort_data, spi_miso,
+                     {stat_bist_fail, stat_bist_done, stat_overrun, stat_run}));
+    end
+  endtask
+
+  // Scan shift with rst_n low. Every input changes 10 ns after a rising
+  // clk edge and the outputs are strobed 5 ns before the next one.
+  task automatic scan_shift_in_reset(input int cycles);
+    logic [31:0] r;
+    bit          reported;
+
+    // det_clk stops low, so the detector driver stays idle
+    det_paused = 1'b1;
+    #(det_period_ns + 1.0);
+
+    // clk to the shift rate, then the mode pins
+    @(posedge clk);
+    clk_scale = SHIFT_PERIOD_NS / period_ns;
+    @(posedge clk);
+    #(10.0);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+
+    // random pins
+    reported = 1'b0;
+    for (int c = 0; c <= cycles; c++) begin
+      #(SHIFT_PERIOD_NS - 15.0);
+      check_pins_in_reset(reported);
+      @(posedge clk);
+      #(10.0);
+      r = {idle_bits(), idle_bits()};
+      if (c == cycles)
+        r = 32'h0080_0000;
+      scan_in   = r[3:0];
+      det_clk   = r[4];
+      det_frame = r[5];
+      det_data  = r[21:6];
+      spi_sclk  = r[22];
+      spi_cs_n  = r[23];
+      spi_mosi  = r[24];
+    end
+    spi_cs_rise_ns = $realtime;
+    #(SHIFT_PERIOD_NS - 15.0);
+    check_pins_in_reset(reported);
+
+    // back to functional mode
+    @(posedge clk);
+    #(10.0);
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    @(posedge clk);
+    clk_scale  = 1.0;
+    det_paused = 1'b0;
+    ->det_resume;
+  endtask
+
+  task automatic run_testmode();
+    real t0;
+    int  f;
+
+    load_case("parent");
+    det_paused = 1'b1;
+    apply_setup(1'b0);
+    det_paused = 1'b0;
+    ->det_resume;
+    start_run();
+
+    // Sticky state and traffic for rst_n to clear
+    receiver_errors(9);
+    spi_write(A_BIST_CTRL, 32'h0000_0150);
+    if (stat_overrun !== 1'b1)
+      fail("stat_overrun not set by the dropped frame");
+    t0 = $realtime + 100.0;
+    offer_at(0, t0, EXP_MODEL, TAG_NONE);
+    offer(1, t0 + 448.0 * period_ns, -1.0, 64, EXP_MODEL, TAG_NONE, f);
+    while (!(det_cur == f && det_word == 30))
+      @(posedge det_clk);
+
+    // rst_n falls in functional mode, in the middle of a frame
+    rst_n          = 1'b0;
+    sort_check_on  = 1'b0;
+    sort_timing_on = 1'b0;
+    core_cleared();
+    #(1.0);
+    quiet_reported = 1'b0;
+    sort_quiet_on  = 1'b1;
+    wait_det_idle();
+
+    // rst_n still holds the outputs at their reset values in scan shift
+    scan_shift_in_reset(64);
+
+    // rst_n ends after its minimum length at full speed
+    #(120.0);
+    sort_quiet_on = 1'b0;
+    rst_n         = 1'b1;
+    last_sort_clk = -1;
+    sort_check_on = 1'b1;
+    fork
+      begin
+        wait_cycles(8);
+        sort_timing_on = 1'b1;
+      end
+    join_none
+    first_frame_after_reset(32'h0A0B_0C0D);
+    check_reset_values(32'h0A0B_0C0D);
+
+    // Memory contents are not specified after scan shift, so the case is loaded again
+    det_paused = 1'b1;
+    apply_setup(1'b0);
+    det_paused = 1'b0;
+    ->det_resume;
+    start_run();
+    t0 = $realtime + 100.0;
+    for (int k = 0; k < 3; k++)
+      offer_at(2 + k, t0 + real'(k) * 448.0 * period_ns, EXP_MODEL, TAG_RATED);
+    wait_words();
+    check_counters();
+    check_reg(A_FRAME_ERRORS, 32'h0, 32'hFFFF);
+    check_reg(A_DROPS, 32'h0, 32'hFFFF);
+    stop_run();
+    check_all_matched();
+  endtask
+
+  //============================================================
   // Main sequence
   //============================================================
   initial begin
@@ -2281,6 +2417,7 @@ module sdu_chip_tb;
       "reset_pin":  begin det_period_ns = 20.04; det_phase_ns = 11.07; watchdog_ns = 8.0e6;  end
       "reset_soft": begin det_period_ns = 20.0;  det_phase_ns = 17.3;  watchdog_ns = 8.0e6;  end
       "sweep":      begin det_period_ns = 20.0;  det_phase_ns = 6.43;  watchdog_ns = 8.0e6;  end
+      "testmode":   begin det_period_ns = 20.0;  det_phase_ns = 8.87;  watchdog_ns = 8.0e6;  end
       default: begin
         $display("unknown test %s", test_name);
         errors = errors + 1;
@@ -2311,6 +2448,7 @@ module sdu_chip_tb;
       "reset_pin":  run_reset_pin();
       "reset_soft": run_reset_soft();
       "sweep":      run_sweep();
+      "testmode":   run_testmode();
       default: ;
     endcase
     wait_cycles(100);
