@@ -29,7 +29,7 @@ FLOOR_IN    := $(BUILD)/1_synth.v $(FLOW_LIB) $(FLOW)/floorplan.tcl $(FLOW)/io.t
 PLACE_IN    := $(BUILD)/2_floorplan.odb $(FLOW_LIB) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan place ci-flow check-floorplan picture clean-flow FORCE
-.PHONY: cts route finish gds eco picture-route
+.PHONY: cts route finish gds eco fix picture-route
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -91,13 +91,16 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash
 CTS_IN      := $(BUILD)/3_place.odb $(FLOW_LIB) $(FLOW)/clock.tcl flow/lib/clock.tcl $(SDC_FILES)
 ROUTE_IN    := $(BUILD)/4_cts.odb $(FLOW_LIB) $(FLOW)/route.tcl $(SDC_FILES)
 ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl flow/lib/clock.tcl \
-               flow/lib/eco.tcl $(SDC_FILES)
-FINISH_IN   := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py flow/lib/metal_fill.py \
+               flow/lib/eco.tcl flow/lib/eco_route.tcl $(SDC_FILES)
+FIX_IN      := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/eco_fix.tcl flow/lib/eco.tcl \
+               flow/lib/eco_route.tcl $(SDC_FILES)
+FINISH_IN   := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py flow/lib/metal_fill.py \
                flow/lib/eco.tcl $(SDC_FILES)
 
 cts:     $(BUILD)/4_cts.odb
 route:   $(BUILD)/5_route.odb
 eco:     $(BUILD)/5_2_eco.odb
+fix:     $(BUILD)/5_3_fix.odb
 finish:  $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 
@@ -110,7 +113,10 @@ $(STAMPS)/route.hash: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/eco.hash: $(BUILD)/5_route.odb FORCE
 	$(call stamp,$(ECO_IN),$(SDC) $(shell openroad -version))
 
-$(STAMPS)/finish.hash: $(BUILD)/5_2_eco.odb FORCE
+$(STAMPS)/fix.hash: $(BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$(FIX_IN),$(SDC) $(shell openroad -version))
+
+$(STAMPS)/finish.hash: $(BUILD)/5_3_fix.odb FORCE
 	$(call stamp,$(FINISH_IN),$(SDC) $(shell openroad -version) $(shell $(KLAYOUT) -v))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
@@ -127,8 +133,14 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,5_2_eco,$(OPENROAD) $(FLOW)/eco.tcl)
 	@grep -E "^(eco|route:|timing:|hold|clock 5_2_eco)" $(LOGS)/5_2_eco.log
 
+# A last round on the repaired database buffers the nets that detour
+# around the SRAM rows, which the repair judges by a straight estimate.
+$(BUILD)/5_3_fix.odb: $(STAMPS)/fix.hash
+	$(call run_stage,5_3_fix,$(OPENROAD) $(FLOW)/eco_fix.tcl)
+	@grep -E "^(eco|route:|timing:|hold|clock 5_3_fix)" $(LOGS)/5_3_fix.log
+
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish.hash
-	$(call run_stage,6_final,env FINISH_FROM=5_2_eco $(OPENROAD) $(FLOW)/finish.tcl)
+	$(call run_stage,6_final,env FINISH_FROM=5_3_fix $(OPENROAD) $(FLOW)/finish.tcl)
 	@grep -E "^(finish checks|timing:|gds:)" $(LOGS)/6_final.log
 
 #--------------------------------------------------------------

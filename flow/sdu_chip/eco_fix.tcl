@@ -1,0 +1,126 @@
+#==============================================================
+# eco_fix.tcl  Last fixes on the repaired routed database
+#==============================================================
+source flow/sdu_chip/setup.tcl
+source flow/lib/flow.tcl
+source flow/lib/eco.tcl
+source flow/lib/eco_route.tcl
+set_thread_count $flow_threads
+file mkdir $report_dir
+
+set ::clock_tree_built 1
+flow_load_corners 5_2_eco
+set_dont_use $synth_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+eco_read_corners 5_3_fix_before
+flow_report_timing 5_3_fix_before extracted
+flow_report_register_hold 5_3_fix_before
+
+remove_fillers
+global_route -start_incremental
+set before [eco_cells]
+set nets_before [eco_nets]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+
+#--------------------------------------------------------------
+# Detour nets
+#--------------------------------------------------------------
+# Nets that detour around an SRAM row read far over the slew and
+# capacitance limits, while the repair judges them by a straight
+# estimate and leaves them. A buffer driver is made stronger, and any
+# other driver gets a strong buffer beside it. Pads drive the board.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -no_line_splits
+set report [sta::redirect_string_end]
+set nets {}
+foreach line [split $report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  if {[string match u_pad_* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set nets [get_full_name $net] 1
+  }
+}
+set buffered 0
+set resized 0
+foreach name [dict keys $nets] {
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPad* $master] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  if {[string match sg13g2_buf_* $master]} {
+    if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      $inst swapMaster $strong
+      incr resized
+    }
+  } else {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name eco_detour_$buffered \
+      -net_name eco_detour_net_$buffered -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+  }
+}
+puts "eco: [dict size $nets] nets over the slew or capacitance limit, $resized buffers made stronger, $buffered buffers added"
+
+#--------------------------------------------------------------
+# Reset recovery
+#--------------------------------------------------------------
+# The core reset reaches the falling-edge sort_clk divider through weak
+# fanout buffers. Every buffer on a recovery path within the margin is
+# made strong.
+set eco_setup_margin_ns 0.15
+set recovery 0
+foreach path [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 50 \
+                -slack_max $eco_setup_margin_ns -sort_by_slack] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && [[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} {
+      $inst swapMaster $strong
+      incr recovery
+    }
+  }
+}
+puts "eco: $recovery buffers on reset recovery paths made stronger"
+
+#--------------------------------------------------------------
+# Repair and routing
+#--------------------------------------------------------------
+set eco_hold_margin_ns 0.10
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
+repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+flow_report_timing 5_3_fix_repair extracted
+puts "eco: [eco_count_changed $before] cells added, resized or moved"
+
+set unrouted [eco_unroute_changed $before $nets_before]
+global_route -end_incremental
+puts "eco: $unrouted nets with new global routes"
+eco_route_all 5_3_fix
+
+eco_read_corners 5_3_fix
+flow_report_timing 5_3_fix extracted
+flow_report_register_hold 5_3_fix
+flow_report_clock 5_3_fix {slow fast}
