@@ -37,7 +37,7 @@ early: $(BUILD)/3_1_global.odb
 #--------------------------------------------------------------
 # Continuous integration
 #--------------------------------------------------------------
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci: model
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
