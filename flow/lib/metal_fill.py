@@ -26,8 +26,9 @@ SEAL_MARK = (39, 0)  # EdgeSeal
 GRIDS = {"Metal1": (3.0, 4.0), "Metal2": (4.4, 5.0), "Metal3": (3.0, 4.0), "Metal4": (3.0, 4.0), "Metal5": (3.0, 4.0)}
 CLEARANCE = 0.5  # from drawn metal and earlier fill (MFil.c: 0.42)
 MARK_CLEARANCE = 1.0  # from TRANS, as the kit's fill keeps
-MIN_WIDTH = 0.3  # pieces narrower are dropped (drawn minimum 0.2)
-MIN_AREA = 0.25  # um2 (drawn minimum 0.144)
+FILL_WIDTH = 1.0  # MFil.a1
+FILL_SPACE = 0.42  # MFil.b, corners included
+MIN_AREA = 1.0  # um2
 TILE = 200.0
 
 
@@ -81,9 +82,16 @@ def main(source, target, keepout, edge):
                                      + layer_region(layout, top, layer, 22, tile)) & tile_region).area()
                 free = free_tile - occupied.sized(um(CLEARANCE), um(CLEARANCE), 2)
                 pieces = (free & grid & tile_region)
-                half = um(MIN_WIDTH / 2)
+                half = um(FILL_WIDTH / 2)
                 pieces = pieces.sized(-half, -half, 2).sized(half, half, 2) & free
                 pieces = pieces.with_area(um(1) * um(MIN_AREA), None, False)
+
+                # Pieces cut from one square can meet at a corner or keep a
+                # narrow neck: those that break the width or space rule go.
+                narrow = pieces.width_check(um(FILL_WIDTH), False, pya.Region.Euclidian)
+                pieces -= pieces.interacting(narrow.polygons(1))
+                close = pieces.space_check(um(FILL_SPACE), False, pya.Region.Euclidian)
+                pieces -= pieces.interacting(close.polygons(1))
                 top.shapes(layout.layer(layer, 22)).insert(pieces)
                 totals[name][1] += pieces.area()
 
