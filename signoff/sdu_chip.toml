@@ -106,7 +106,7 @@ reason = "falling-edge capture registers of the detector DDR bus, clocked throug
 # Event buffer pointers and receiver status, det_clk to clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_path.u_event_buffer.write_gray_q", "u_core.u_path.rx_quiet",
+from   = ["u_core.u_path.u_event_buffer.write_gray_q", "u_core.u_path.u_det_rx.quiet",
           "u_core.u_path.drop_gray", "u_core.u_path.error_gray"]
 reason = "Gray-coded write pointer, drop and frame error counters, and the receiver's quiet flag, each through a two-stage synchronizer into clk"
 
