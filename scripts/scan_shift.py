@@ -204,6 +204,14 @@ def write_sdf(path, top, instances):
     path.write_text("\n".join(lines) + "\n")
 
 
+# Icarus's SDF reader does not take an escaped dot inside a name, which
+# generate blocks leave in flop names (gen_booth[0].one). The simulation
+# copy of the netlist replaces it in every escaped name.
+def plain_names(source, target):
+    text = source.read_text()
+    target.write_text(re.sub(r"\\\S+", lambda match: match.group(0).replace(".", "_"), text))
+
+
 # Cells with no model (bond pads) get empty modules when they touch
 # nothing but the chip's ports and supplies
 def write_stubs(path, ports, instances):
@@ -254,6 +262,9 @@ def main():
         if not model.exists():
             raise Failure(f"{model} not found")
     print(f"netlist {netlist_path}")
+    simulated = out / "simulated.v"
+    plain_names(netlist_path, simulated)
+    netlist_path = simulated
 
     top, ports, instances = read_netlist(netlist_path)
     netlist = Netlist(instances)
