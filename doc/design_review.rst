@@ -109,7 +109,10 @@ test or run that covers each one.
        tap the read path keeps about 0.75 ns at the slow corner.
      - clock skew script (SRAM clock pins included), func setup at slow
        (SRAM read and input paths)
-     - open: first tree reads 0.72 ns skew at slow (estimated parasitics)
+     - open: the clock check reads 0.860 ns skew at slow on the final
+       layout with sign-off's parasitics (run signoff_full3), earliest at
+       the event buffer SRAM's BIST clock pin; the SRAM read and input
+       paths meet setup at +0.099 ns
    * - R9 Malformed and cut-off frames are undefined
      - A frame of fewer or more than 64 words, a frame cut off by a stopped
        det_clk, or a receiver reset in mid-frame leaves the word pointers off
@@ -161,4 +164,6 @@ test or run that covers each one.
        routed run that follows
      - passes: every bank placed whole beside its SRAM, and sign-off setup
        at slow -0.376 ns against -4.99 ns (run signoff_full2, c8badd0);
-       the remaining setup misses are read paths into u_regs
+       the read paths into u_regs that still missed were closed by the
+       repair stages, +0.099 ns at slow in the flow's corner-scaled
+       extraction (run eco_two_rounds)

@@ -29,6 +29,13 @@ Area is the standard-cell area, buffers and ties included.
    route_hist_south        route      0.054     0.000      -0.103     0         0    --
    signoff_full2           sign-off   -0.376    -4.315     -0.282     0         41   1,166,300
    eco_signoff_parasitics  eco        -0.671    -11.037    -0.102     0         0    --
+   eco_two_rounds          placement  0.265     0.000      -0.239     --        --   --
+   eco_two_rounds          clock      0.106     0.000      0.050      --        --   --
+   eco_two_rounds          route      -0.627    -2.011     -0.470     0         0    1,166,396
+   eco_two_rounds, first   eco        -0.731    -7.959     met        0         0    --
+   eco_two_rounds, second  eco        -0.161    -0.161     0.088      0         0    --
+   eco_two_rounds, fix     eco        0.099     0.000      0.094      0         0    1,181,748
+   signoff_full3           sign-off   0.099     0.000      0.094      0         0    1,181,750
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -67,3 +74,11 @@ worst mode (shift), its DRC column counts the density windows of the DRC
 deck, and its area is sign-off's cell area with fill cells. The
 eco_signoff_parasitics row is sign-off's timing of the repaired chip, its
 DRC column the router's markers.
+
+The eco_two_rounds rows come from a rebuild at commit bad23f1 (state
+machines kept in their encoding). From the route row on they use the
+flow's extraction with the capacitance scaled by 1.12 at slow, as
+sign-off does; the first eco row is sign-off's own timing of that round.
+Their area counts every placed cell but fill, pads and SRAMs. The
+signoff_full3 row is sign-off's own, with its cell area; its DRC column
+is the deck's (3 of 3 items pass).

@@ -44,7 +44,18 @@ flagged AFil.g and GFil.g, since this test left out the kit's Activ and
 GatPoly fill, which the finish stage keeps. The fill took 3.5 minutes on
 one thread and the Metaln:filler table passed.
 
-2 Open
+2 Filler width and space
+========================
+
+The first sign-off of the fill (the round-1 layout of run eco_two_rounds)
+passed every density rule but flagged MxFil.a1 (filler at least 1.0 um
+wide) and MxFil.b (0.42 um apart, corners included), for example two
+pieces of one square meeting corner to corner 0.24 um apart. Pieces are
+now opened to 1.0 um, and any piece that still breaks either rule is
+dropped. Metal2 then stands at 36.4% of the die, and the DRC deck passed
+on the final chip (run signoff_full3).
+
+3 Open
 ======
 
 The fill is judged only by sign-off's DRC of the final GDS. Floating fill
