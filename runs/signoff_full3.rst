@@ -58,7 +58,14 @@ read. The rtl row was written from the round-1 layout's run, where 1,105
 registers and 10 SRAM enables did not match; on this layout they all
 match. The electrical row was missing, since the flow's view of the same
 extraction showed no capacitance miss. signoff/pending was corrected
-after the run: the rtl row removed and an electrical row added.
+after the run: the rtl row removed and an electrical row added. A run of
+``--only rtl,electrical,routing`` on the same results then read:
+
+.. code-block:: text
+
+   OPEN  electrical   25 of 28 items passed, 116 s
+   PASS  rtl          7 of 7 items passed, 149 s
+   OPEN  routing      5 of 6 items passed, 245 s
 
 2 Project checks
 ================
