@@ -117,3 +117,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks spi_sclk] -to 
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# spi_cs_n reaches clk only at the first stage of the synchronizer that
+# enables the frame logic after rst_n. Its input delay of 35 ns belongs
+# to spi_sclk, so the path from the pin is bounded to that delay plus
+# one core period, like the other crossings.
+set_max_delay [expr {35.0 + $clk_period}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]

@@ -1,15 +1,14 @@
 #==============================================================
-# shift.sdc  Scan shift mode of sdu_chip
+# shift.sdc  Scan shift and capture mode of sdu_chip
 #==============================================================
 
 #--------------------------------------------------------------
 # Mode
 #--------------------------------------------------------------
 # Test mode puts clk on the det_clk and spi_sclk branches and takes
-# every reset from rst_n. scan_en opens every clock gate and selects
-# the scan input of every register.
+# every reset from rst_n. scan_en is left free, so that both shift
+# (scan_en 1) and capture (scan_en 0) are timed on the common clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 #--------------------------------------------------------------
 # Clock
@@ -33,7 +32,7 @@ source [file join [file dirname [info script]] electrical.sdc]
 # Inputs change 5 to 15 ns after the rising clk edge at its pin, and
 # outputs are strobed 5 ns before the next one. The falling-edge
 # registers at the chain heads then capture clean data as well.
-set tester_inputs  [get_ports {det_frame det_data[*] spi_mosi spi_cs_n scan_in[*]}]
+set tester_inputs  [get_ports {det_frame det_data[*] spi_mosi spi_cs_n scan_en scan_in[*]}]
 set tester_outputs [all_outputs]
 
 set_input_delay  -clock clk -max 15.0 $tester_inputs

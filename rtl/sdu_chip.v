@@ -315,7 +315,7 @@ module sdu_chip (
     .p2c (core_spi_mosi)
   );
 
-  sg13g2_IOPadOut4mA u_pad_spi_miso (
+  sg13g2_IOPadOut30mA u_pad_spi_miso (
     .pad (spi_miso),
     .c2p (core_spi_miso)
   );
@@ -354,22 +354,22 @@ module sdu_chip (
     .p2c (core_scan_in[3])
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_0 (
+  sg13g2_IOPadOut30mA u_pad_scan_out_0 (
     .pad (scan_out[0]),
     .c2p (core_scan_out[0])
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_1 (
+  sg13g2_IOPadOut30mA u_pad_scan_out_1 (
     .pad (scan_out[1]),
     .c2p (core_scan_out[1])
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_2 (
+  sg13g2_IOPadOut30mA u_pad_scan_out_2 (
     .pad (scan_out[2]),
     .c2p (core_scan_out[2])
   );
 
-  sg13g2_IOPadOut4mA u_pad_scan_out_3 (
+  sg13g2_IOPadOut30mA u_pad_scan_out_3 (
     .pad (scan_out[3]),
     .c2p (core_scan_out[3])
   );
@@ -390,22 +390,22 @@ module sdu_chip (
   // North pads, status
   //============================================================
 
-  sg13g2_IOPadOut4mA u_pad_stat_run (
+  sg13g2_IOPadOut30mA u_pad_stat_run (
     .pad (stat_run),
     .c2p (core_stat_run)
   );
 
-  sg13g2_IOPadOut4mA u_pad_stat_overrun (
+  sg13g2_IOPadOut30mA u_pad_stat_overrun (
     .pad (stat_overrun),
     .c2p (core_stat_overrun)
   );
 
-  sg13g2_IOPadOut4mA u_pad_stat_bist_done (
+  sg13g2_IOPadOut30mA u_pad_stat_bist_done (
     .pad (stat_bist_done),
     .c2p (core_stat_bist_done)
   );
 
-  sg13g2_IOPadOut4mA u_pad_stat_bist_fail (
+  sg13g2_IOPadOut30mA u_pad_stat_bist_fail (
     .pad (stat_bist_fail),
     .c2p (core_stat_bist_fail)
   );

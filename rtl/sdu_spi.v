@@ -33,8 +33,28 @@ module sdu_spi (
   // Held in reset while rst_n is low or spi_cs_n is high. The release
   // is not synchronized because spi_sclk is idle between frames, so
   // the first clock of every frame is taken.
+  //
+  // After rst_n rises the frame logic stays in reset until spi_cs_n has
+  // been seen high in clk, so a frame that the reset cut short is ignored
+  // to its end. frame_enable changes only while spi_cs_n is high.
 
-  wire frame_rst_n = rst_n & (~spi_cs_n | test_mode);
+  wire cs_high;
+  reg  frame_enable;
+
+  sdu_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(0)) u_cs_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (spi_cs_n),
+    .q     (cs_high)
+  );
+
+  always @(posedge clk or negedge clk_rst_n)
+    if (!clk_rst_n)
+      frame_enable <= 1'b0;
+    else if (cs_high)
+      frame_enable <= 1'b1;
+
+  wire frame_rst_n = rst_n & ((~spi_cs_n & frame_enable) | test_mode);
 
   reg  [4:0]  header_count;
   reg  [5:0]  body_count;

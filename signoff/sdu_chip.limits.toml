@@ -92,3 +92,8 @@ max = 448
 [[goal]]
 figure = "bench_sort_latency_cycles"
 max = 750
+
+# Outline fixed at RTL freeze: a 1,965.6 um square core at 53% starting utilization inside the pad ring, die 2,692 x 2,692 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7246864

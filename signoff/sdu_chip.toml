@@ -66,15 +66,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [timing]
 max_fanout = 8
 
-# Every output pad drives the board load of the sort bus.
+# The other outputs drive one receiver on a short trace, at most 2.5 pF.
 [[timing.port]]
 name    = ["spi_miso", "stat_*", "scan_out*"]
-load_ff = 10000
+load_ff = 2500
 
-# Scan shift: the tester drives inputs 5 to 15 ns after the rising clk
-# edge and strobes outputs 5 ns before the next one.
+# Scan shift and capture: the tester drives inputs 5 to 15 ns after the
+# rising clk edge and strobes outputs 5 ns before the next one.
 [[timing.port]]
-name     = ["det_frame", "det_data*", "spi_mosi", "spi_cs_n", "scan_in*"]
+name     = ["det_frame", "det_data*", "spi_mosi", "spi_cs_n", "scan_en", "scan_in*"]
 modes    = ["shift"]
 input_ns = [5.0, 15.0]
 
@@ -83,11 +83,12 @@ name      = ["sort_*", "spi_miso", "stat_*", "scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# The output pads' Liberty limits (0.66 pF for 4 mA, 2.6 pF for 30 mA)
-# lie below the 10 pF board load, inside the range of their tables.
+# The 30 mA output pad's Liberty limit of 2.6 pF lies below the sort
+# bus's 10 pF, inside the range of its delay tables. No pad of the kit is
+# rated for that load.
 [[timing.macro_pin]]
-name   = ["u_pad_sort_*/pad", "u_pad_spi_miso/pad", "u_pad_stat_*/pad", "u_pad_scan_out_*/pad"]
-reason = "output pads drive the 10 pF board load, which their delay tables cover"
+name   = ["u_pad_sort_*/pad"]
+reason = "sort bus pads drive the specification's 10 pF board load, which their delay tables cover"
 
 # The low half of each detector word is captured on the falling edge of
 # det_clk. The input pad passes a falling edge 0.7 to 2.4 ns after the
@@ -126,6 +127,25 @@ reason = "request toggle through a two-stage synchronizer into clk"
 scheme = "qualified"
 from   = ["u_core.u_spi.hold_we", "u_core.u_spi.hold_addr", "u_core.u_spi.hold_wdata"]
 reason = "request words held in spi_sclk from the toggle on, captured by a clock gate that the synchronized toggle opens"
+
+# SPI chip select, spi_sclk to clk, and the frame enable back
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.u_cs_sync.*"]
+reason = "chip select through a two-stage synchronizer into clk, which enables the frame logic once it has been seen high after rst_n"
+
+[[crossing]]
+scheme = "other"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_spi.*"]
+modes  = ["func", "bist"]
+reason = "chip select holds the SPI frame logic in reset between frames, while spi_sclk is stopped, so no synchronizer is needed"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi.frame_enable"]
+reason = "frame enable into the frame logic's reset, which rises only while spi_cs_n is high, when spi_sclk is stopped and spi_cs_n holds that logic in reset"
 
 # SPI read word, clk to spi_sclk
 [[crossing]]

@@ -48,9 +48,12 @@ proc scan_centre {inst} {
 }
 
 # A chain may end on a flop whose data input comes from logic. The first
-# stage of a synchronizer is fed straight from a flop, a tie or a port, and
-# a chain ending there fails the crossing check.
+# stage of a synchronizer is fed straight from a flop, a tie, a port or a
+# pad, and a chain ending there fails the crossing check.
 proc scan_can_end {inst} {
+  if {[string match {*_sync/stage_q\[0\]*} [$inst getName]]} {
+    return 0
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL" || [$net getBTerms] ne ""} {
     return 0
