@@ -397,33 +397,35 @@ run horizontally, so TopMetal1 straps cross them with stacked vias and Metal5
 stays free for the pad wires.
 
 The grid is sized for 1.25 times the peak workload power at 2% drop per rail,
-24 mV of 1.2 V, which sign-off judges as 1.6% at the workload's power. Every
-strap, via and pad connection stays below 70% of the LEF DC current limit at
-1.25 times that power. Until the workload run gives its activity the peak power
-is estimated at 60 mW, so each rail carries 62.5 mA at 1.25 times, 12.5 mA
-(about 13 mA) through each VDD pad. The planned sizes are listed below with
-estimates of current and drop, for a lane band drawing twice the average
-current density of the cell area.
+24 mV of 1.2 V. Sign-off analyses the drop at 1.0 times the workload's power,
+and a static drop scales with current, so its limit is 2.0 / 1.25 = 1.6%.
+Every strap, via and pad connection stays below 70% of the LEF DC current
+limit at 1.25 times that power. The workload run of sign-off gave 91.1 mW
+(run signoff_full3), so each rail carries 91.1 x 1.25 / 1.2 = 95 mA at
+1.25 times, 19 mA through each of the five pads of a net. The sizes follow
+from that current as listed below, for a lane band drawing twice the average
+current density of the cell area and 30% of the power in the SRAMs.
 
-.. table:: Power grid sizing (estimates)
+.. table:: Power grid sizing at 1.25 x 91.1 mW
 
    =================  =============================================  ==================  ========================  =======
-   Part               Planned size, each net                         Current             70% of LEF limit          Drop
+   Part               Drawn size, each net                           Current             70% of LEF limit          Drop
    =================  =============================================  ==================  ========================  =======
-   Pad connection     pad core-side pins to the ring                 12.5 mA a pad       11.2 mA/um on TopMetal2   in ring
-   Ring and straps    ring 10 um, straps 10 um at 200 um pitch       62.5 mA             105 mA a TopMetal1 strap  3.5 mV
-   Via stacks, rails  stack on each rail under each TopMetal1 strap  0.04 mA a stack     0.28 mA a Via1 cut        2 mV
-   SRAM straps        two 5 um Metal5 or TopMetal1 straps a macro    about 2 mA a macro  7 mA a Metal5 strap       1 mV
+   Pad connection     pad core-side pins to the ring                 19 mA a pad         11.2 mA/um on TopMetal2   in ring
+   Ring               10 um on TopMetal1 and TopMetal2               19 mA a pad         2.6 um needed             3 mV
+   TopMetal1 straps   4 um at the strap pitch, 75.6 um share         3.7 mA a strap      0.5 um needed             2.4 mV
+   Via stacks, rails  stack on each rail under each TopMetal1 strap  0.06 mA a stack     0.28 mA a Via1 cut        2.6 mV
+   SRAM straps        six 4 um Metal5 straps a macro                 2.9 mA a macro      3.0 um needed             1.5 mV
    =================  =============================================  ==================  ========================  =======
 
-The mesh drops about 0.074 x Rs x I = 1.6 mV at the core centre, with an
-effective sheet resistance Rs of 0.35 ohm for 10 um straps at a 200 um pitch,
-and the ring adds about 2 mV between pads. A rail between two stacks 200 um
-apart drops 0.3 mV, and a stack of two cuts a level (about 42 ohm) 1.7 mV. The
-worst path from pad to cell thus drops about 5.5 mV, under a quarter of the
-24 mV limit, so the grid holds if the peak power turns out up to about four
-times the estimate. Sign-off analyses the routed chip with the activity of the
-workload run.
+The drops in the table are hand estimates scaled from the first sizing by the
+ratio of the currents (1.52). Their sum, about 9.5 mV or 0.8% at 1.25 times,
+stays under half the 24 mV limit, and widths beyond the currents' needs are
+set by the drop. Sign-off measured 0.47% (VDD) and 0.41% (VSS) at 1.0 times
+91.1 mW on the routed chip (run signoff_full3), which is 0.59% and 0.51% at
+1.25 times against the limit of 2%. The project's current density check gave
+33.4% of the LEF DC limit at 1.25 times, worst element first, against 70%
+(check_current on run signoff_full3).
 
 8 Clock tree
 ============

@@ -210,3 +210,103 @@ proc clock_balance {roots rounds {estimate placement}} {
   }
   return [expr {$count - $first}]
 }
+
+#--------------------------------------------------------------
+# Alignment of single pins
+#--------------------------------------------------------------
+# A chain of balance buffers in front of the given loads, for a gap in
+# ns. Gaps under half the tolerance are left.
+proc clock_delay_pins {prefix gap pins} {
+  if {$gap <= $::balance_tolerance_ns / 2} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set steps [expr {max(1, int(round($gap / $::balance_step_ns)))}]
+  lassign [clock_centre [lindex $pins 0]] x y
+  set net [[lindex $pins 0] getNet]
+  for {set i 0} {$i < $steps} {incr i} {
+    set count 0
+    while {[$block findInst ${prefix}_$count] ne "NULL"} {
+      incr count
+    }
+    set net [clock_buffer ${prefix}_$count $::balance_buffer $x $y $net $pins]
+  }
+  return $steps
+}
+
+proc clock_pin_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Each SRAM's BIST clock pins are delayed to its latest functional clock
+# pin that the given clock nets reach.
+proc clock_align_bist {tree} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set target ""
+    set bist {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net ni $tree} {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      if {[regexp {^[AB]_CLK$} $name]} {
+        set arrival [clock_pin_arrival $iterm]
+        if {$target eq "" || $arrival > $target} {
+          set target $arrival
+        }
+      } elseif {[regexp {^[AB]_BIST_CLK$} $name]} {
+        dict lappend bist [$net getName] $iterm
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    dict for {net pins} $bist {
+      set arrival [clock_pin_arrival [lindex $pins 0]]
+      set steps [clock_delay_pins clock_bist [expr {$target - $arrival}] $pins]
+      puts [format "clock bist %s: %.3f ns against %.3f ns, %d buffers" [$inst getName] $arrival $target $steps]
+      incr total $steps
+    }
+  }
+  if {$total} {
+    detailed_placement
+  }
+  return $total
+}
+
+# Falling-edge registers behind a clock inverter fed from the clock_fall
+# buffers are delayed to the mean arrival of the tree. Their arrival is
+# counted from the falling edge, half a period after the rising one.
+proc clock_align_falling {tree} {
+  set block [ord::get_db_block]
+  set target [clock_mean_arrival $tree]
+  set edge [expr {[get_property [get_clocks clk] period] / 2}]
+  set total 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match clock_fall_* [$net getName]]} {
+      continue
+    }
+    set register [lindex [clock_loads [[$inst findITerm Y] getNet]] 0]
+    set arrival [expr {[clock_pin_arrival $register] - $edge}]
+    set steps [clock_delay_pins clock_fall_delay [expr {$target - $arrival}] [list $input]]
+    puts [format "clock fall %s: %.3f ns against a mean of %.3f ns, %d buffers" \
+      [[$register getInst] getName] $arrival $target $steps]
+    incr total $steps
+  }
+  if {$total} {
+    detailed_placement
+  }
+  return $total
+}

@@ -6,10 +6,13 @@
 # 1.12 at the slow corner and 0.88 at the fast one. The same is done
 # here, so that a repair sees the paths that sign-off sees. Nominal
 # extraction alone read setup 0.57 ns better than sign-off.
-proc eco_read_corners {name} {
+#
+# A margin above 1 scales the slow corner further, so that a repair
+# also takes nets that a later routing pass may lengthen over a limit.
+proc eco_read_corners {name {margin 1.0}} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $::build_dir/$name.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} [list slow [expr {1.12 * $margin}] fast 0.88] {
     set in  [open $::build_dir/$name.spef r]
     set out [open $::build_dir/${name}_$corner.spef w]
     set done 0

@@ -102,13 +102,50 @@ foreach {side sign} {west -1 east 1} {
   }
 }
 
+#--------------------------------------------------------------
+# Falling-edge tap
+#--------------------------------------------------------------
+# The clk pad passes a falling edge about 1.2 ns after a rising one at
+# slow (1 ns board edge), so a falling-edge register behind a tap would
+# be the latest sink of the tree. The clock inverter of each such
+# register is taken off its tap and fed from the branch buffer of its
+# side through buffers of its own, and is delayed to the mean arrival
+# after balancing.
+set fall_inverters {}
+foreach tap_net $tap_nets {
+  foreach iterm [clock_loads $tap_net] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend fall_inverters $iterm
+    }
+  }
+}
+set fall_nets {}
+foreach iterm $fall_inverters {
+  lassign [clock_centre $iterm] x y
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  set source [[[$block findInst clock_branch_$side] findITerm X] getNet]
+  lassign [clock_centre [[$block findInst clock_branch_$side] findITerm X]] x0 y0
+  set span  [expr {abs($x - $x0) + abs($y - $y0)}]
+  set steps [expr {max(1, int(ceil($span / $trunk_step_um)))}]
+  set net $source
+  for {set i 1} {$i <= $steps} {incr i} {
+    set name clock_fall_[llength $fall_nets]
+    set net [clock_buffer $name $trunk_buffer [expr {$x0 + ($x - $x0) * $i / $steps}] \
+      [expr {$y0 + ($y - $y0) * $i / $steps}] $net [expr {$i == $steps ? [list $iterm] : {}}]]
+    lappend fall_nets $net
+  }
+  puts [format "clock fall tap: %s from clock_branch_%s, %.0f um in %d buffers" \
+    [[$iterm getInst] getName] $side $span $steps]
+}
+set trunk_nets [concat $trunk_nets $fall_nets]
+
 # Trunk and H on Metal4 and Metal5 at double width and spacing
 create_ndr -name clock_double -width $clock_ndr_width -spacing $clock_ndr_spacing
 foreach net $trunk_nets {
   assign_ndr -ndr clock_double -net [$net getName]
 }
 detailed_placement
-set trunk_insts [lmap inst [$block getInsts] {expr {[regexp {^clock_(trunk|branch|tap)_} [$inst getName]] ? $inst : [continue]}}]
+set trunk_insts [lmap inst [$block getInsts] {expr {[regexp {^clock_(trunk|branch|tap|fall)_} [$inst getName]] ? $inst : [continue]}}]
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
 }
@@ -154,6 +191,16 @@ foreach inst $trunk_insts {
 set rounds [lrepeat $balance_rounds gates]
 lappend rounds leaves leaves
 clock_balance $tap_nets $rounds
+
+# SRAM BIST clock pins sit behind one clock gate for all ten SRAMs, and
+# falling-edge registers behind their own tap. Both are delayed where
+# they come out early. The repair round on the routed chip does the same
+# with extracted parasitics.
+set clk_tree [concat $tap_nets [clock_downstream $tap_nets slgcp|buf]]
+estimate_parasitics -placement
+clock_align_bist $clk_tree
+estimate_parasitics -placement
+clock_align_falling $clk_tree
 flow_report_clock 4_2_balanced {slow fast}
 flow_report_timing 4_2_balanced
 

@@ -45,6 +45,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $chains balance chain ends made stronger"
 
+# SRAM BIST clock pins and falling-edge registers, aligned by the tree
+# script with placement estimates, are aligned again with the routed
+# chip's extracted clock arrivals.
+set tap_nets [lmap inst [$block getInsts] {expr {[string match clock_tap_* [$inst getName]] ? [[$inst findITerm X] getNet] : [continue]}}]
+set clk_tree [concat $tap_nets [clock_downstream $tap_nets slgcp|buf]]
+puts "eco: [clock_align_bist $clk_tree] buffers on SRAM BIST clock pins"
+puts "eco: [clock_align_falling $clk_tree] buffers on falling-edge clock pins"
+
 #--------------------------------------------------------------
 # Repair
 #--------------------------------------------------------------

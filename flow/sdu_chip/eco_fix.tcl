@@ -31,52 +31,69 @@ set strong [[ord::get_db] findMaster sg13g2_buf_8]
 # capacitance limits, while the repair judges them by a straight
 # estimate and leaves them. A buffer driver is made stronger, and any
 # other driver gets a strong buffer beside it. Pads drive the board.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -no_line_splits
-set report [sta::redirect_string_end]
-set nets {}
-foreach line [split $report "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  if {[string match u_pad_* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    dict set nets [get_full_name $net] 1
-  }
-}
-set buffered 0
-set resized 0
-foreach name [dict keys $nets] {
-  set net [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_IOPad* $master] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    continue
-  }
-  if {[string match sg13g2_buf_* $master]} {
-    if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
-      $inst swapMaster $strong
-      incr resized
+proc eco_over_limit_nets {} {
+  set nets {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
     }
-  } else {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name eco_detour_$buffered \
-      -net_name eco_detour_net_$buffered -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr buffered
+    if {[string match u_pad_* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
   }
+  return [dict keys $nets]
 }
-puts "eco: [dict size $nets] nets over the slew or capacitance limit, $resized buffers made stronger, $buffered buffers added"
+
+proc eco_fix_detours {nets round} {
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffered 0
+  set resized 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_IOPad* $master] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[string match sg13g2_buf_* $master]} {
+      if {$master ni {sg13g2_buf_8 sg13g2_buf_16}} {
+        $inst swapMaster $strong
+        incr resized
+      }
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name eco_detour_${round}_$buffered \
+        -net_name eco_detour_net_${round}_$buffered \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      incr buffered
+    }
+  }
+  puts "eco: [llength $nets] nets over the slew or capacitance limit, $resized buffers made stronger, $buffered buffers added"
+  return [expr {$resized + $buffered}]
+}
+
+# The routing below lengthened some nets by up to 7% over the estimate
+# that the repair saw (321.7 fF after, against less than 300 fF before),
+# so nets are judged here with the slow corner's capacitance 15% higher.
+set detour_margin 1.15
+eco_read_corners 5_3_fix_margin $detour_margin
+eco_fix_detours [eco_over_limit_nets] 0
+eco_read_corners 5_3_fix_before
 
 #--------------------------------------------------------------
 # Reset recovery
@@ -120,7 +137,22 @@ global_route -end_incremental
 puts "eco: $unrouted nets with new global routes"
 eco_route_all 5_3_fix
 
+# A net that the routing still took over a limit gets one more round.
 eco_read_corners 5_3_fix
+set late [eco_over_limit_nets]
+if {[llength $late]} {
+  remove_fillers
+  global_route -start_incremental
+  set before [eco_cells]
+  set nets_before [eco_nets]
+  eco_fix_detours $late 1
+  detailed_placement
+  set unrouted [eco_unroute_changed $before $nets_before]
+  global_route -end_incremental
+  puts "eco: $unrouted nets with new global routes in the second round"
+  eco_route_all 5_3_fix
+  eco_read_corners 5_3_fix
+}
 flow_report_timing 5_3_fix extracted
 flow_report_register_hold 5_3_fix
 flow_report_clock 5_3_fix {slow fast}

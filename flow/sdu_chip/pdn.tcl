@@ -2,14 +2,15 @@
 # pdn.tcl  Core power grid and SRAM grids
 #==============================================================
 
-# Strap sizing, for 1.25 x 60 mW at 1.2 V: 62.5 mA a rail, 12.5 mA a pad.
-# At 70% of the LEF DC limits (TopMetal1 10.5 mA/um, TopMetal2 11.2 mA/um,
-# Metal5 1.4 mA/um, TopVia2 7 mA and Via1 to Via4 0.28 mA a cut):
-#   ring, one pad's current        12.5 mA   needs 1.2 um, 10 um drawn
-#   TopMetal1 strap, 75.6 um share  2.5 mA   needs 0.24 um, 4 um drawn
-#   Metal1 rail between straps      0.003 mA against 0.31 mA for 0.44 um
+# Strap sizing, for 1.25 x 91.1 mW (workload power of run signoff_full3)
+# at 1.2 V: 95 mA a rail, 19 mA a pad. At 70% of the LEF DC limits
+# (TopMetal1 10.5 mA/um, TopMetal2 11.2 mA/um, Metal5 1.4 mA/um, TopVia2
+# 7 mA and Via1 to Via4 0.28 mA a cut):
+#   ring, one pad's current        19 mA     needs 2.6 um, 10 um drawn
+#   TopMetal1 strap, 75.6 um share  3.7 mA   needs 0.5 um, 4 um drawn
+#   Metal1 rail between straps      0.005 mA against 0.31 mA for 0.44 um
 #   Metal5 over one SRAM, with 30%
-#   of the power in the SRAMs       1.9 mA   needs 1.4 um, 6 straps of 4 um a net
+#   of the power in the SRAMs       2.9 mA   needs 3.0 um, 6 straps of 4 um a net
 # Widths beyond that are set by the 2% drop, and TopMetal1 stays narrow
 # because its via stacks block Metal2 to Metal5.
 
