@@ -54,10 +54,12 @@ The checks and their figures are listed below.
    ===========  ========  =====================================================
 
 The rtl and electrical verdicts follow from the pending list that the run
-read. The rtl row was written from the round-1 layout's run, where 1,105
-registers and 10 SRAM enables did not match; on this layout they all
-match. The electrical row was missing, since the flow's view of the same
-extraction showed no capacitance miss. signoff/pending was corrected
+read. The rtl row was written from the full run on the round-1 layout, where
+1,105 registers and 10 SRAM enables did not match; on this layout they
+all match, and run rtl_round_one found the round-1 layout matching too
+when the check ran alone. The electrical row was missing, since the
+fix stage judged the nets before its own routing, which lengthened
+three of them over the limit (its report after routing shows them). signoff/pending was corrected
 after the run: the rtl row removed and an electrical row added. A run of
 ``--only rtl,electrical,routing`` on the same results then read:
 
