@@ -168,6 +168,7 @@ clean-flow:
 # Model, bench, sign-off and CI
 #--------------------------------------------------------------
 include verify.mk
+include handoff.mk
 
 #==============================================================
 # Own checks beyond sign-off

@@ -287,55 +287,61 @@ enable driven by scan_en, so gated flops shift in the shift mode.
 
 The 70 pads keep the predecessor's pinout by edge, 20 on the west, east and
 south edges and 10 on the north. Inputs use sg13g2_IOPadIn. The sort outputs,
-sort_clk included, use sg13g2_IOPadOut30mA for the 10 pF board load, and the
-other outputs sg13g2_IOPadOut4mA. Pad instances are named after their port
-(u_pad_det_data_3) and supply pads after their edge (u_pad_vdd_north1).
+sort_clk included, drive the 10 pF board load that the specification fixes,
+and use sg13g2_IOPadOut30mA, the strongest output pad of the kit. Its Liberty
+limit of 2.6 pF lies below that load, inside the range of its delay tables.
+The other outputs (spi_miso, stat_* and scan_out) drive one receiver on a
+short trace, at most 2.5 pF as the interface specification states, and use
+the same pad, which is rated for that load. Pad instances are named after
+their port (u_pad_det_data_3) and supply pads after their edge
+(u_pad_vdd_north1).
 
 A pad is 80 um wide and 180 um deep and a corner cell is 180 um square, so an
 edge of 20 pads needs 20 x 80 + 2 x 180 = 1,960 um between the outer edges of
-its corners. At the planned die of about 2,560 um those edges are 2,280 um
-apart, which leaves 320 um of pad fillers. The pads are spread evenly, at a
-96 um pitch on the 20-pad edges and 192 um on the north edge, in the order
-given below.
+its corners. The die of 2,692 um leaves about 450 um of pad fillers on such
+an edge. The west, east and north pads are spread evenly. The south signal
+pads are packed from the clk pad at the west corner at an 85 um pitch, the
+south VDD and VSS pads stand below the lane band, and the IOVDD and IOVSS
+pads at the east end. The order is given below, and the integration notes
+give every pad's position.
 
 .. table:: Pad order
 
    ===  =============  =============  ==============  ==============
    Pos  West (S to N)  East (S to N)  South (W to E)  North (W to E)
    ===  =============  =============  ==============  ==============
-   1    det_data[0]    sort_data[0]   clk             stat_run
-   2    det_data[1]    sort_data[1]   rst_n           stat_overrun
-   3    det_data[2]    sort_data[2]   spi_sclk        VDD
-   4    det_data[3]    sort_data[3]   spi_cs_n        VSS
+   1    det_data[0]    sort_data[0]   clk             VDD
+   2    det_data[1]    sort_data[1]   rst_n           VSS
+   3    det_data[2]    sort_data[2]   spi_sclk        stat_run
+   4    det_data[3]    sort_data[3]   spi_cs_n        stat_overrun
    5    det_data[4]    sort_data[4]   spi_mosi        stat_bist_done
    6    det_data[5]    sort_data[5]   spi_miso        stat_bist_fail
    7    det_data[6]    sort_data[6]   scan_en         VDD
    8    det_data[7]    sort_data[7]   test_mode       VSS
-   9    VDD            VDD            VDD             IOVDD
-   10   det_clk        sort_clk       VSS             IOVSS
-   11   det_frame      sort_valid     scan_in[0]
-   12   VSS            VSS            scan_in[1]
-   13   det_data[8]    sort_data[8]   scan_in[2]
-   14   det_data[9]    sort_data[9]   scan_in[3]
-   15   det_data[10]   sort_data[10]  scan_out[0]
-   16   det_data[11]   sort_data[11]  scan_out[1]
-   17   det_data[12]   sort_data[12]  scan_out[2]
-   18   det_data[13]   sort_data[13]  scan_out[3]
+   9    VDD            VDD            scan_in[0]      IOVDD
+   10   det_clk        sort_clk       scan_in[1]      IOVSS
+   11   det_frame      sort_valid     scan_in[2]
+   12   VSS            VSS            scan_in[3]
+   13   det_data[8]    sort_data[8]   scan_out[0]
+   14   det_data[9]    sort_data[9]   scan_out[1]
+   15   det_data[10]   sort_data[10]  scan_out[2]
+   16   det_data[11]   sort_data[11]  scan_out[3]
+   17   det_data[12]   sort_data[12]  VDD
+   18   det_data[13]   sort_data[13]  VSS
    19   det_data[14]   sort_data[14]  IOVDD
    20   det_data[15]   sort_data[15]  IOVSS
    ===  =============  =============  ==============  ==============
 
 det_clk and sort_clk stand in the middle of their buses between supply pads,
-which keeps their trees local. The south VDD and VSS pads stand below the
-middle lane pair, the north pairs at the quarter points of the histogram block,
-and the IOVDD and IOVSS pads nearest the sort-bus drivers.
+which keeps their trees local. The IOVDD and IOVSS pads stand at the east
+ends of the south and north edges, nearest the sort-bus drivers.
 
-Only positions 1 to 3 and 18 to 20 of the south edge lie clear of the south
-strip. The wires of positions 4 to 17, which carry SPI, scan and test signals
-only, run west on Metal3 in the 30 um band between the pads and the core, under
-the core ring, and enter the core at the southwest corner. The status outputs
-behind the north block reach the core the same way. Pad wires behind the west
-and east strips cross the rotated macros on Metal5.
+The south signal pads lie west of the south strip or below its west end.
+Their wires, which carry SPI, scan and test signals only, run west on Metal3
+in the band between the pads and the core, under the core ring, and enter
+the core at the southwest corner. The status outputs behind the north block
+reach the core the same way. Pad wires behind the west and east strips cross
+the rotated macros on Metal5.
 
 6 Floorplan
 ===========

@@ -14,6 +14,7 @@ from pathlib import Path
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 TILE_UM = 50.0
+SUPPLY_PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 
 
 class Failure(Exception):
@@ -66,8 +67,9 @@ foreach name $::env(CHECK_NETS) {
   if {$net eq "NULL"} { error "no net $name" }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      set type [$box getWireShapeType]
       if {![$box isVia]} {
-        puts $out "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        puts $out "wire $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $type"
         continue
       }
       set via [$box getBlockVia]
@@ -80,7 +82,7 @@ foreach name $::env(CHECK_NETS) {
         if {[$layer getType] eq "CUT"} {
           dict lappend cuts [$layer getName] $corners
         } else {
-          puts $out "wire $name [$layer getName] [join $corners]"
+          puts $out "wire $name [$layer getName] [join $corners] $type"
         }
       }
       dict for {layer boxes} $cuts {
@@ -107,28 +109,28 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getName] in $::env(CHECK_NETS)} {
         foreach shape [$iterm getGeometries] {
           lassign $shape layer rect
-          puts $out "wire [$net getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+          puts $out "wire [$net getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] PADPIN"
         }
       }
     }
   }
   if {[string match PAD* $type] || [string match COVER* $type] || [$inst isBlock]} {
     set box [$inst getBBox]
-    puts $out "instance [expr {[$inst isBlock] ? "macro" : "pad"}] [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    puts $out "instance [expr {[$inst isBlock] ? "macro" : "pad"}] [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$inst getMaster] getName]"
   }
 }
 close $out
 """
 
 
-def dump_geometry(database, nets, out):
+def dump_geometry(database, nets, out, threads):
     if not database.exists():
         raise Failure(f"database {database} not found")
     script = out / "geometry.tcl"
     table = out / "geometry.txt"
     script.write_text(DUMP)
     env = dict(os.environ, CHECK_DB=str(database), CHECK_DUMP=str(table), CHECK_NETS=" ".join(nets))
-    run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", str(script)],
+    run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", str(threads), str(script)],
                          capture_output=True, text=True, env=env, timeout=1200)
     if run.returncode or not table.exists():
         raise Failure(f"openroad could not read {database}: {(run.stdout + run.stderr).strip()[-400:]}")
@@ -147,8 +149,8 @@ class Geometry:
                 self.read_line(line.split())
             except (ValueError, IndexError, TypeError, ZeroDivisionError):
                 raise Failure(f"unread geometry line: {line}")
-        self.pads = [box for kind, _, box in self.instances if kind == "pad"]
-        self.macros = [box for kind, _, box in self.instances if kind == "macro"]
+        self.pads = [(name, box, master) for kind, name, box, master in self.instances if kind == "pad"]
+        self.macros = [box for kind, _, box, _ in self.instances if kind == "macro"]
 
     def read_line(self, words):
         if words[0] == "units":
@@ -164,11 +166,11 @@ class Geometry:
         if len(box) != 4:
             raise ValueError
         if words[0] == "wire":
-            self.add(self.wires, words[1], words[2], box, None)
+            self.add(self.wires, words[1], words[2], box, words[7])
         elif words[0] == "via":
             self.add(self.vias, words[1], words[2], box, int(words[7]))
         elif words[0] == "instance":
-            self.instances.append((words[1], words[2], box))
+            self.instances.append((words[1], words[2], box, words[7]))
         else:
             raise ValueError
 
@@ -185,6 +187,16 @@ class Geometry:
 
     def inside(self, boxes, x, y):
         return any(inside(box, x, y) for box in boxes)
+
+    # The core supply pad that a shape touches, its bond pad included, or
+    # else the I/O ring: the supply rails through every other I/O cell and
+    # their connections to the core ring
+    def pad_at(self, net, boxes):
+        touched = [(name, master) for name, pad, master in self.pads if any(touches(box, pad) for box in boxes)]
+        for name, master in touched:
+            if master == SUPPLY_PADS.get(net):
+                return name
+        return "I/O ring" if touched else None
 
     # A node on the net's wires or on one of its instance pins
     def on_net(self, net, layer, x, y):
@@ -219,6 +231,18 @@ def read_segments(path):
                 raise Failure(f"{path} line {number} not read: {','.join(row)}")
 
 
+def write_rst(path, rows, args):
+    header = ["Class", "Segments", "Share of limit", "Worst element"]
+    cells = [[name, str(count), f"{100 * share:.1f}%", where] for name, count, share, where in rows]
+    widths = [max(len(row[i]) for row in cells + [header]) for i in range(len(header))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    line = lambda row: ("   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths))).rstrip()
+    run = f", run {args.run}" if args.run else ""
+    text = [f".. table:: Current density at {args.scale:g} x the workload power{run}", "",
+            rule, line(header), rule, *map(line, cells), rule]
+    path.write_text("\n".join(text) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply grid")
     parser.add_argument("--database", default="build/sdu_chip/6_final.odb")
@@ -228,6 +252,9 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25, help="power of the target over the workload's")
     parser.add_argument("--limit", type=float, default=0.70, help="largest share of the LEF limit")
     parser.add_argument("--out", default="build/checks/current")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rst", help="also write the table of classes as reStructuredText")
+    parser.add_argument("--run", default="", help="run named in the table's caption")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -236,7 +263,7 @@ def main():
     for net in args.nets:
         if not (Path(args.ir) / f"{net}.current.csv").exists():
             raise Failure(f"{Path(args.ir) / (net + '.current.csv')} not found")
-    geometry = Geometry(dump_geometry(Path(args.database), args.nets, out))
+    geometry = Geometry(dump_geometry(Path(args.database), args.nets, out, args.threads))
 
     # Worst share of the limit for each layer and kind of shape
     worst = {}
@@ -268,15 +295,15 @@ def main():
                 # Overlapping arrays share the current; the smallest is taken alone.
                 box, cuts = min(found, key=lambda item: item[1])
                 per_cut = milliamps / cuts
-                pad = any(touches(box, other) for other in geometry.pads)
-                judge((cut, "pad via" if pad else "via"), per_cut / limits[cut],
-                      f"{net} ({x0:.2f}, {y0:.2f}) {per_cut:.3f} mA a cut, {cuts} cuts")
+                pad = geometry.pad_at(net, [box])
+                judge(("pad", pad) if pad not in (None, "I/O ring") else (cut, "I/O ring" if pad else "vias"), per_cut / limits[cut],
+                      f"{net} {cut} ({x0:.2f}, {y0:.2f}) {per_cut:.3f} mA a cut, {cuts} cuts")
                 continue
 
             # Wide shapes carry nodes off their centre line, so a segment
             # runs along its larger extent.
             horizontal = abs(x1 - x0) >= abs(y1 - y0)
-            ends = [[box for box, _ in geometry.near(geometry.wires, net, layer0, x, y) if inside(box, x, y)]
+            ends = [[(box, kind) for box, kind in geometry.near(geometry.wires, net, layer0, x, y) if inside(box, x, y)]
                     for x, y in ((x0, y0), (x1, y1))]
             if not (ends[0] and ends[1]):
                 if geometry.on_net(net, layer0, x0, y0) and geometry.on_net(net, layer0, x1, y1):
@@ -285,11 +312,13 @@ def main():
                     unmatched.append(f"{net} {layer0} ({x0}, {y0}) to ({x1}, {y1})")
                 continue
             # Where a segment joins two shapes, the narrower one carries it.
-            width = min(max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box in boxes) for boxes in ends)
-            pad = any(touches(box, other) for boxes in ends for box in boxes for other in geometry.pads)
+            width = min(max((box[3] - box[1]) if horizontal else (box[2] - box[0]) for box, _ in boxes) for boxes in ends)
+            pad = geometry.pad_at(net, [box for boxes in ends for box, _ in boxes])
+            types = {kind for boxes in ends for _, kind in boxes}
+            kind = "ring" if "RING" in types else "rails" if layer0 == "Metal1" else "straps"
             density = milliamps / width
-            judge((layer0, "pad connection" if pad else "rail" if layer0 == "Metal1" else "strap"), density / limits[layer0],
-                  f"{net} ({x0:.2f}, {y0:.2f}) {milliamps:.3f} mA over {width:.2f} um")
+            judge(("pad", pad) if pad not in (None, "I/O ring") else (layer0, "I/O ring" if pad else kind), density / limits[layer0],
+                  f"{net} {layer0} ({x0:.2f}, {y0:.2f}) {milliamps:.3f} mA over {width:.2f} um")
 
     if unmatched:
         print("\n".join(unmatched[:10]))
@@ -297,10 +326,15 @@ def main():
     if not worst:
         raise Failure("no segment was judged")
 
+    # Pad connections are classed by their supply pad, pin, wires and vias together.
+    rows = [(f"pad {kind}" if layer == "pad" else f"{layer} {kind}", counts[(layer, kind)], share, where)
+            for (layer, kind), (share, where) in sorted(worst.items(), key=lambda item: -item[1][0])]
     print(f"Current density at {args.scale:g} times the workload power, share of the LEF DC limit ({args.lef})")
-    print(f"{'layer':<10} {'shape':<15} {'items':>8} {'worst':>8}  where")
-    for (layer, kind), (share, where) in sorted(worst.items(), key=lambda item: -item[1][0]):
-        print(f"{layer:<10} {kind:<15} {counts[(layer, kind)]:>8} {100 * share:>7.1f}%  {where}")
+    print(f"{'class':<24} {'items':>8} {'worst':>8}  where")
+    for name, count, share, where in rows:
+        print(f"{name:<24} {count:>8} {100 * share:>7.1f}%  {where}")
+    if args.rst:
+        write_rst(Path(args.rst), rows, args)
     for reason, count in unjudged.items():
         print(f"not judged: {count} segments {reason}")
 

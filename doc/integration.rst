@@ -1,0 +1,600 @@
+==============================
+sdu_chip integration datasheet
+==============================
+
+1 Design
+========
+
+sdu_chip is the spectral unmixing and sort-decision chip of a cell sorter, a
+full chip in IHP SG13G2 with a 70-pad ring on a die of 2692 x 2692 um. It
+takes the detector bus on the west edge and drives the sort-decision bus on
+the east edge. SPI, reset, scan and the core clock are on the south edge and
+the status outputs on the north edge. Its function, registers and pin
+protocols are specified in the sdu_chip interface specification. This
+datasheet gives what the board and package need: the die and pads, the
+electrical and timing conditions at the pins, the supply current and its IR
+drop, and the views handed over.
+
+Figures that were measured name the run that made them. Run signoff_full3 is
+the full sign-off of the database at commit fe32bdb. Figures marked
+(signoff_full4) are to be taken from the next full sign-off, because the pads
+or constraints that they depend on changed after run signoff_full3.
+
+2 Die and pad ring
+==================
+
+2.1 Outline
+-----------
+
+All coordinates are in um from the lower-left corner of the die. The outline
+and the rings around the core are listed below.
+
+.. table:: Outline
+
+   ==============================  ===============================================
+   Item                            Value
+   ==============================  ===============================================
+   Die                             2692 x 2692 um, 7.247 mm2
+   Core                            1965.6 x 1965.6 um from (362.88, 362.88)
+   Seal ring, every metal layer    4.2 um wide, 32.2 to 36.4 um inside the die edge
+   Seal ring, passivation          4.2 um wide, 25.0 to 29.2 um inside the die edge
+   Bond pads                       70 x 70 um, 70 to 140 um inside the die edge
+   Pad cells                       80 x 180 um, 140 to 320 um inside the die edge
+   Corner cells                    180 x 180 um
+   Bond pad metal                  TopMetal2
+   ==============================  ===============================================
+
+The seal ring is the kit's own, drawn at the die edge of the final GDS, and
+the GDS also carries the kit's fill. The bond pads stand on the outer edge of
+their pad cells, centred on them, so bond pad and pad share one coordinate
+along the edge. The pitch of the pad centres along each edge is listed below.
+
+.. begin pad_ring
+
+.. table:: Pad ring (from the final database of run signoff_full3)
+
+   =====  ====  ==============  ==============
+   Edge   Pads  Pitch min (um)  Pitch max (um)
+   =====  ====  ==============  ==============
+   West   20    101.0           102.0
+   East   20    101.0           102.0
+   North  10    193.0           194.0
+   South  20    85.0            407.0
+   =====  ====  ==============  ==============
+
+.. end pad_ring
+
+The west and east edges are spread evenly. On the south edge the 16 signal
+pads are packed at an 85 um pitch from the clk pad at the west end, and the
+core and I/O supply pairs stand apart further east.
+
+2.2 Pad order
+-------------
+
+The 70 pads are listed below in the order of the inherited pinout, edge by
+edge and each edge from its south or west end. The table is generated from
+the final database by scripts/handoff/pad_table.tcl (``make handoff-doc``),
+which also writes it as sdu_chip_pads.csv among the hand-off views. It must
+not be edited by hand. In the database of run signoff_full3, spi_miso,
+stat_* and scan_out* still use sg13g2_IOPadOut4mA. From commit e0e46b8 on
+they use sg13g2_IOPadOut30mA, and the table is generated again from the next
+final database.
+
+.. begin pads
+
+.. table:: Pad order (from the final database of run signoff_full3)
+
+   =====  ===  ===============  ====================  ===================  ==============  ===========  =====
+   Edge   Pos  Pad centre (um)  Bond pad centre (um)  Pad cell             Signal          Direction    Drive
+   =====  ===  ===============  ====================  ===================  ==============  ===========  =====
+   West   1    230.0, 381.0     105.0, 381.0          sg13g2_IOPadIn       det_data[0]     Input        --
+   West   2    230.0, 483.0     105.0, 483.0          sg13g2_IOPadIn       det_data[1]     Input        --
+   West   3    230.0, 584.0     105.0, 584.0          sg13g2_IOPadIn       det_data[2]     Input        --
+   West   4    230.0, 686.0     105.0, 686.0          sg13g2_IOPadIn       det_data[3]     Input        --
+   West   5    230.0, 787.0     105.0, 787.0          sg13g2_IOPadIn       det_data[4]     Input        --
+   West   6    230.0, 889.0     105.0, 889.0          sg13g2_IOPadIn       det_data[5]     Input        --
+   West   7    230.0, 990.0     105.0, 990.0          sg13g2_IOPadIn       det_data[6]     Input        --
+   West   8    230.0, 1092.0    105.0, 1092.0         sg13g2_IOPadIn       det_data[7]     Input        --
+   West   9    230.0, 1193.0    105.0, 1193.0         sg13g2_IOPadVdd      VDD             Core supply  1.2 V
+   West   10   230.0, 1295.0    105.0, 1295.0         sg13g2_IOPadIn       det_clk         Input        --
+   West   11   230.0, 1396.0    105.0, 1396.0         sg13g2_IOPadIn       det_frame       Input        --
+   West   12   230.0, 1498.0    105.0, 1498.0         sg13g2_IOPadVss      VSS             Core ground  --
+   West   13   230.0, 1599.0    105.0, 1599.0         sg13g2_IOPadIn       det_data[8]     Input        --
+   West   14   230.0, 1701.0    105.0, 1701.0         sg13g2_IOPadIn       det_data[9]     Input        --
+   West   15   230.0, 1802.0    105.0, 1802.0         sg13g2_IOPadIn       det_data[10]    Input        --
+   West   16   230.0, 1904.0    105.0, 1904.0         sg13g2_IOPadIn       det_data[11]    Input        --
+   West   17   230.0, 2005.0    105.0, 2005.0         sg13g2_IOPadIn       det_data[12]    Input        --
+   West   18   230.0, 2107.0    105.0, 2107.0         sg13g2_IOPadIn       det_data[13]    Input        --
+   West   19   230.0, 2208.0    105.0, 2208.0         sg13g2_IOPadIn       det_data[14]    Input        --
+   West   20   230.0, 2310.0    105.0, 2310.0         sg13g2_IOPadIn       det_data[15]    Input        --
+   East   1    2462.0, 381.0    2587.0, 381.0         sg13g2_IOPadOut30mA  sort_data[0]    Output       30 mA
+   East   2    2462.0, 483.0    2587.0, 483.0         sg13g2_IOPadOut30mA  sort_data[1]    Output       30 mA
+   East   3    2462.0, 584.0    2587.0, 584.0         sg13g2_IOPadOut30mA  sort_data[2]    Output       30 mA
+   East   4    2462.0, 686.0    2587.0, 686.0         sg13g2_IOPadOut30mA  sort_data[3]    Output       30 mA
+   East   5    2462.0, 787.0    2587.0, 787.0         sg13g2_IOPadOut30mA  sort_data[4]    Output       30 mA
+   East   6    2462.0, 889.0    2587.0, 889.0         sg13g2_IOPadOut30mA  sort_data[5]    Output       30 mA
+   East   7    2462.0, 990.0    2587.0, 990.0         sg13g2_IOPadOut30mA  sort_data[6]    Output       30 mA
+   East   8    2462.0, 1092.0   2587.0, 1092.0        sg13g2_IOPadOut30mA  sort_data[7]    Output       30 mA
+   East   9    2462.0, 1193.0   2587.0, 1193.0        sg13g2_IOPadVdd      VDD             Core supply  1.2 V
+   East   10   2462.0, 1295.0   2587.0, 1295.0        sg13g2_IOPadOut30mA  sort_clk        Output       30 mA
+   East   11   2462.0, 1396.0   2587.0, 1396.0        sg13g2_IOPadOut30mA  sort_valid      Output       30 mA
+   East   12   2462.0, 1498.0   2587.0, 1498.0        sg13g2_IOPadVss      VSS             Core ground  --
+   East   13   2462.0, 1599.0   2587.0, 1599.0        sg13g2_IOPadOut30mA  sort_data[8]    Output       30 mA
+   East   14   2462.0, 1701.0   2587.0, 1701.0        sg13g2_IOPadOut30mA  sort_data[9]    Output       30 mA
+   East   15   2462.0, 1802.0   2587.0, 1802.0        sg13g2_IOPadOut30mA  sort_data[10]   Output       30 mA
+   East   16   2462.0, 1904.0   2587.0, 1904.0        sg13g2_IOPadOut30mA  sort_data[11]   Output       30 mA
+   East   17   2462.0, 2005.0   2587.0, 2005.0        sg13g2_IOPadOut30mA  sort_data[12]   Output       30 mA
+   East   18   2462.0, 2107.0   2587.0, 2107.0        sg13g2_IOPadOut30mA  sort_data[13]   Output       30 mA
+   East   19   2462.0, 2208.0   2587.0, 2208.0        sg13g2_IOPadOut30mA  sort_data[14]   Output       30 mA
+   East   20   2462.0, 2310.0   2587.0, 2310.0        sg13g2_IOPadOut30mA  sort_data[15]   Output       30 mA
+   North  1    473.0, 2462.0    473.0, 2587.0         sg13g2_IOPadVdd      VDD             Core supply  1.2 V
+   North  2    667.0, 2462.0    667.0, 2587.0         sg13g2_IOPadVss      VSS             Core ground  --
+   North  3    861.0, 2462.0    861.0, 2587.0         sg13g2_IOPadOut4mA   stat_run        Output       4 mA
+   North  4    1055.0, 2462.0   1055.0, 2587.0        sg13g2_IOPadOut4mA   stat_overrun    Output       4 mA
+   North  5    1249.0, 2462.0   1249.0, 2587.0        sg13g2_IOPadOut4mA   stat_bist_done  Output       4 mA
+   North  6    1442.0, 2462.0   1442.0, 2587.0        sg13g2_IOPadOut4mA   stat_bist_fail  Output       4 mA
+   North  7    1636.0, 2462.0   1636.0, 2587.0        sg13g2_IOPadVdd      VDD             Core supply  1.2 V
+   North  8    1830.0, 2462.0   1830.0, 2587.0        sg13g2_IOPadVss      VSS             Core ground  --
+   North  9    2024.0, 2462.0   2024.0, 2587.0        sg13g2_IOPadIOVdd    IOVDD           I/O supply   3.3 V
+   North  10   2218.0, 2462.0   2218.0, 2587.0        sg13g2_IOPadIOVss    IOVSS           I/O ground   --
+   South  1    365.0, 230.0     365.0, 105.0          sg13g2_IOPadIn       clk             Input        --
+   South  2    450.0, 230.0     450.0, 105.0          sg13g2_IOPadIn       rst_n           Input        --
+   South  3    535.0, 230.0     535.0, 105.0          sg13g2_IOPadIn       spi_sclk        Input        --
+   South  4    620.0, 230.0     620.0, 105.0          sg13g2_IOPadIn       spi_cs_n        Input        --
+   South  5    705.0, 230.0     705.0, 105.0          sg13g2_IOPadIn       spi_mosi        Input        --
+   South  6    790.0, 230.0     790.0, 105.0          sg13g2_IOPadOut4mA   spi_miso        Output       4 mA
+   South  7    875.0, 230.0     875.0, 105.0          sg13g2_IOPadIn       scan_en         Input        --
+   South  8    960.0, 230.0     960.0, 105.0          sg13g2_IOPadIn       test_mode       Input        --
+   South  9    1045.0, 230.0    1045.0, 105.0         sg13g2_IOPadIn       scan_in[0]      Input        --
+   South  10   1130.0, 230.0    1130.0, 105.0         sg13g2_IOPadIn       scan_in[1]      Input        --
+   South  11   1215.0, 230.0    1215.0, 105.0         sg13g2_IOPadIn       scan_in[2]      Input        --
+   South  12   1300.0, 230.0    1300.0, 105.0         sg13g2_IOPadIn       scan_in[3]      Input        --
+   South  13   1385.0, 230.0    1385.0, 105.0         sg13g2_IOPadOut4mA   scan_out[0]     Output       4 mA
+   South  14   1470.0, 230.0    1470.0, 105.0         sg13g2_IOPadOut4mA   scan_out[1]     Output       4 mA
+   South  15   1555.0, 230.0    1555.0, 105.0         sg13g2_IOPadOut4mA   scan_out[2]     Output       4 mA
+   South  16   1640.0, 230.0    1640.0, 105.0         sg13g2_IOPadOut4mA   scan_out[3]     Output       4 mA
+   South  17   1735.0, 230.0    1735.0, 105.0         sg13g2_IOPadVdd      VDD             Core supply  1.2 V
+   South  18   1835.0, 230.0    1835.0, 105.0         sg13g2_IOPadVss      VSS             Core ground  --
+   South  19   2242.0, 230.0    2242.0, 105.0         sg13g2_IOPadIOVdd    IOVDD           I/O supply   3.3 V
+   South  20   2332.0, 230.0    2332.0, 105.0         sg13g2_IOPadIOVss    IOVSS           I/O ground   --
+   =====  ===  ===============  ====================  ===================  ==============  ===========  =====
+
+.. end pads
+
+3 Electrical conditions at the pins
+===================================
+
+3.1 Supplies
+------------
+
+The core runs from VDD at 1.2 V and the pad drivers from IOVDD at 3.3 V. The
+supply pads are listed below. Every VDD and VSS pad feeds both the pad ring's
+core rails and the core ring.
+
+.. table:: Supply pads
+
+   =====  ========  ====  ==========================================
+   Net    Voltage   Pads  Edges
+   =====  ========  ====  ==========================================
+   VDD    1.2 V     5     west, east and south one each, north two
+   VSS    0 V       5     west, east and south one each, north two
+   IOVDD  3.3 V     2     north and south
+   IOVSS  0 V       2     north and south
+   =====  ========  ====  ==========================================
+
+Timing is analysed at the three corners below, each with its own cell, pad
+and SRAM models. The fast SRAM models of the kit are characterized at -55 C.
+
+.. table:: Corners
+
+   ========  ==========  =======  ==========  ============
+   Corner    VDD         IOVDD    Junction    Name
+   ========  ==========  =======  ==========  ============
+   Slow      1.08 V      3.0 V    125 C       slow_1p08V_125C
+   Typical   1.20 V      3.3 V    25 C        typ_1p20V_25C
+   Fast      1.32 V      3.6 V    -40 C       fast_1p32V_m40C
+   ========  ==========  =======  ==========  ============
+
+3.2 Inputs and outputs
+----------------------
+
+Every input is sg13g2_IOPadIn and must be driven from the board with an edge
+of at most 1 ns. Every output is sg13g2_IOPadOut30mA. The board loads for
+which the outputs are timed are listed below.
+
+.. table:: Board loads
+
+   ======================================  ==========  ======================================
+   Pins                                    Load        Note
+   ======================================  ==========  ======================================
+   sort_clk, sort_valid, sort_data[15:0]   10 pF       above the pad's Liberty limit of 2.6 pF
+   spi_miso, stat_*, scan_out[3:0]         2.5 pF max  one receiver on a short trace
+   ======================================  ==========  ======================================
+
+The sort bus load lies inside the delay tables of the 30 mA pad, so its delay
+is timed, but its output slew at 10 pF is not judged against a limit. No pad
+of the kit is rated for that load.
+
+4 Clocks and resets at the pins
+===============================
+
+4.1 Clocks
+----------
+
+The clocks at the pins are listed below. Each input clock must have an edge
+of at most 1 ns at the pin. The timing assumes a 50% duty cycle and leaves
+0.25 ns of setup and 50 ps of hold uncertainty on every clock for jitter.
+
+.. table:: Clocks
+
+   ========  ===  ============  ========  =========================================
+   Pin       Dir  Frequency     Period    Use
+   ========  ===  ============  ========  =========================================
+   clk       in   120 MHz       8.333 ns  core clock
+   clk       in   25 MHz        40 ns     scan shift and capture (test_mode 1)
+   det_clk   in   50 MHz        20 ns     detector bus, data on both edges
+   spi_sclk  in   12.5 MHz max  80 ns     SPI mode 0
+   sort_clk  out  60 MHz        16.67 ns  clk divided by two, from its falling edge
+   ========  ===  ============  ========  =========================================
+
+det_clk and spi_sclk are asynchronous to clk. sort_clk runs whenever clk
+runs and the core is out of reset, and is low while the core is in reset.
+
+4.2 Resets
+----------
+
+The minimum lengths of the resets are listed below (sdu_chip interface
+specification, section 8).
+
+.. table:: Resets
+
+   ==========  ========================  =======================================================
+   Reset       Minimum length            Condition
+   ==========  ========================  =======================================================
+   rst_n       100 ns                    clk and det_clk running; must not rise while spi_cs_n is low
+   CORE_RST    1 us                      set and cleared by two SPI writes
+   DET_RST     1 us                      set and cleared by two SPI writes
+   spi_cs_n    80 ns high                between frames
+   ==========  ========================  =======================================================
+
+rst_n is asserted asynchronously and released synchronously inside each
+clock domain, so the board needs no relation between rst_n and any clock. In
+scan shift (test_mode 1) rst_n drives every register reset directly.
+
+5 Timing at the pins
+====================
+
+5.1 Budgets
+-----------
+
+The board side of every interface is described by the budgets below, which
+the constraints of each mode apply at the pins.
+
+.. table:: Budgets at the pins
+
+   ==========  ===========================  ======================================================
+   Mode        Pins                         Budget
+   ==========  ===========================  ======================================================
+   func, bist  det_data[15:0], det_frame    change 0.5 to 4.5 ns after each det_clk edge
+   func, bist  sort_valid, sort_data[15:0]  output delay 7.5 ns max, 0 ns min, to rising sort_clk
+   func, bist  spi_mosi, spi_cs_n           change 0 to 35 ns after falling spi_sclk
+   func, bist  spi_miso                     output delay 35 ns max, 0 ns min, to rising spi_sclk
+   func, bist  stat_*, scan_out[3:0]        settled 25 ns after the clk edge, no hold
+   func, bist  rst_n                        asynchronous, released inside the chip within 8.333 ns
+   shift       tester inputs                change 5 to 15 ns after rising clk
+   shift       every output                 strobed 5 ns before the next rising clk
+   shift       rst_n                        asynchronous, released inside the chip within 20 ns
+   ==========  ===========================  ======================================================
+
+The tester inputs of shift mode are det_frame, det_data[15:0], spi_mosi,
+spi_cs_n, scan_en and scan_in[3:0]. A sort word is launched 1.5 core
+periods before the rising sort_clk edge that samples it and holds for a
+whole sort_clk period. In run signoff_full3 the shift constraints timed
+scan shift alone, with scan_en held at 1. From commit e0e46b8 on they time
+capture as well, with scan_en driven by the tester like the other inputs.
+
+5.2 Slack
+---------
+
+The worst slack of every interface, as sign-off measured it with extracted
+parasitics and 5% on-chip variation, is listed below. It is generated from
+sign-off's timing results by scripts/handoff/pin_timing.tcl. A figure is the
+worst slack of the paths that start at an input pin or end at an output pin
+of the group, and recovery and removal at spi_cs_n and rst_n count as setup
+and hold. A dash means that no such path was reported: the status and scan
+outputs have no hold requirement in the functional modes, rst_n is bounded
+by a maximum delay alone, and in shift mode the worst hold path at the
+detector registers starts inside the chip.
+
+.. begin pin_timing
+
+.. table:: Worst slack at the pins (run signoff_full3)
+
+   =====  ===============  ===============  ===============  ===============  ===============
+   Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)   Hold fast (ns)
+   =====  ===============  ===============  ===============  ===============  ===============
+   func   det_data[15:0]   +2.025           +3.624           +0.809           +0.126
+   func   det_frame        +3.602           +4.140           +0.415           +0.459
+   func   sort_data[15:0]  +5.090           +5.224           +1.361           +2.402
+   func   sort_valid       +5.418           +5.328           +1.445           +2.413
+   func   spi_cs_n         +2.290           +3.454           +40.991          +40.656
+   func   spi_mosi         +2.999           +3.650           +38.775          +39.429
+   func   spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
+   func   stat_*           (signoff_full4)  (signoff_full4)  --               --
+   func   rst_n            +5.651           +7.045           --               --
+   func   scan_out[3:0]    (signoff_full4)  (signoff_full4)  --               --
+   bist   det_data[15:0]   +2.025           +3.624           +0.809           +0.126
+   bist   det_frame        +3.602           +4.140           +0.415           +0.459
+   bist   sort_data[15:0]  +5.090           +5.224           +1.361           +2.402
+   bist   sort_valid       +5.418           +5.328           +1.445           +2.413
+   bist   spi_cs_n         +2.290           +3.454           +40.991          +40.656
+   bist   spi_mosi         +2.999           +3.650           +38.775          +39.429
+   bist   spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
+   bist   stat_*           (signoff_full4)  (signoff_full4)  --               --
+   bist   rst_n            +5.651           +7.045           --               --
+   bist   scan_out[3:0]    (signoff_full4)  (signoff_full4)  --               --
+   shift  det_data[15:0]   +3.102           +4.189           --               --
+   shift  det_frame        +24.634          +24.351          +3.221           +4.173
+   shift  sort_clk         +4.945           +10.167          +27.992          +23.560
+   shift  sort_data[15:0]  +26.138          +31.038          +6.869           +2.761
+   shift  sort_valid       +26.465          +31.146          +6.953           +2.771
+   shift  spi_mosi         +24.285          +24.246          +2.354           +3.770
+   shift  spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
+   shift  stat_*           (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
+   shift  rst_n            +13.307          +17.288          --               --
+   shift  scan_in[3:0]     +5.958           +5.316           +2.490           +3.823
+   shift  scan_out[3:0]    (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
+   =====  ===============  ===============  ===============  ===============  ===============
+
+.. end pin_timing
+
+The bist mode differs from func only in the BIST clock gate, which is held
+open, so the two give the same figures at the pins.
+
+6 Power, IR drop and current density
+====================================
+
+6.1 Workload
+------------
+
+The supply current is that of the testbench's sustained workload (run
+``+test=workload``): back-to-back events at the rated interval of 448 core
+cycles, random detector data, all 64 gates enabled and every histogram
+counting. Sign-off takes the switching activity of the gate-level simulation
+of that run over the window that the [power] table of the sign-off
+configuration names, from the run's workload start to its workload end
+(5,336,389 to 5,520,312 ns in run signoff_full3, 183.9 us or about 49
+events), and computes the power at the typical corner. The power it gave is
+listed below by group.
+
+.. begin power
+
+.. table:: Workload power (run signoff_full3)
+
+   =========================  ==========  ======
+   Group                      Power (mW)  Share
+   =========================  ==========  ======
+   Clock network              24.7        27.1%
+   Registers                  16.3        17.9%
+   Combinational logic        14.1        15.5%
+   SRAMs                      15.0        16.4%
+   Pads                       21.0        23.1%
+   Total                      91.1        100.0%
+   of which internal          54.7        60.1%
+   of which switching         36.4        39.9%
+   of which leakage           0.019       0.02%
+   Core supply (IR analysis)  70.1        76.9%
+   =========================  ==========  ======
+
+.. end power
+
+The pad power of run signoff_full3 was computed with 10 pF on every output.
+From commit e0e46b8 on, the outputs other than the sort bus are timed and
+loaded at 2.5 pF, so the pad share of the next run will be lower. The IR
+analysis takes the core supply alone, since the pads' own current does not
+flow through the core grid.
+
+6.2 Static IR drop
+------------------
+
+The grid is sized for 1.25 times the workload power with at most 2% static
+drop per rail. Sign-off solves the static drop at 1.0 times the workload
+power, with ideal supplies at the five bond pad pins of each rail. A static
+drop scales with the current, so the drop at 1.25 times is the solved drop
+times 1.25. The worst drop of each rail is listed below, with the worst cell
+that draws current and its location. The table and the picture are
+generated from sign-off's IR results by scripts/handoff/ir_report.py.
+
+.. begin ir_drop
+
+.. table:: Static IR drop per rail (run signoff_full3)
+
+   ====  ==================  ===================  =====  ====================================  =============
+   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                        Location (um)
+   ====  ==================  ===================  =====  ====================================  =============
+   VDD   5.63 (0.47%)        7.03 (0.59%)         2%     u_core/fanout12261                    1379.5, 586.1
+   VSS   4.87 (0.41%)        6.09 (0.51%)         2%     u_core/u_path/u_unmix/u_lane4/_4542_  890.0, 582.4
+   ====  ==================  ===================  =====  ====================================  =============
+
+.. end ir_drop
+
+The drop over the die at 1.25 times the workload power is shown below, with
+the worst drop of each 20 um tile, the SRAM and pad outlines, and one colour
+scale for both rails.
+
+.. image:: sdu_chip_ir_drop.png
+   :width: 100%
+   :alt: Static IR drop of VDD and VSS over the die, run signoff_full3
+
+In run signoff_full3 the drop is largest in the lane band just above the
+matrix SRAMs of the south strip, west of the south supply pads.
+
+6.3 Current density
+-------------------
+
+Every segment of the solved grid carries a current. At 1.25 times the
+workload power, that current is divided by the width of the narrower shape
+at the segment, or by the cuts of the via array, and compared with the DC
+average limit of its layer in the kit's technology LEF. Every class of
+element must stay below 70% of that limit. The classes, worst first, are
+listed below with their worst segment. The table is generated by
+scripts/check_current.py (``make handoff-doc``, or ``make check-current``
+for the verdict alone) from sign-off's IR results and the final database.
+
+.. begin current
+
+.. table:: Current density at 1.25 x the workload power, run signoff_full3
+
+   ====================  ========  ==============  =======================================================
+   Class                 Segments  Share of limit  Worst element
+   ====================  ========  ==============  =======================================================
+   Metal1 rails          675774    33.4%           VDD Metal1 (344.55, 979.02) 0.147 mA over 0.44 um
+   pad u_pad_vdd_west0   36        11.3%           VDD Metal4 (287.90, 1152.50) 3.586 mA over 15.80 um
+   pad u_pad_vdd_east0   35        8.9%            VDD Metal4 (2404.10, 1152.50) 2.821 mA over 15.80 um
+   pad u_pad_vss_west0   253       7.8%            VSS TopMetal1 (309.00, 1498.00) 21.038 mA over 18.00 um
+   Metal5 straps         12438     7.6%            VDD Metal5 (1947.13, 535.38) 0.611 mA over 4.00 um
+   Metal4 straps         7548      7.1%            VSS Metal4 (417.90, 1503.10) 0.626 mA over 4.42 um
+   Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.957 mA over 15.80 um
+   Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.229 mA over 18.00 um
+   Metal5 I/O ring       426       6.2%            VSS Metal5 (2383.00, 990.00) 2.229 mA over 18.00 um
+   TopMetal2 straps      8291      5.0%            VDD TopMetal2 (341.88, 1421.28) 6.449 mA over 8.00 um
+   pad u_pad_vss_east0   27        4.6%            VSS Metal4 (2381.90, 1498.00) 1.455 mA over 15.80 um
+   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.121 mA over 3.33 um
+   TopMetal1 ring        683       3.8%            VDD TopMetal1 (341.88, 1197.42) 5.766 mA over 10.00 um
+   TopMetal1 I/O ring    862       3.2%            VSS TopMetal1 (2383.00, 1599.00) 8.696 mA over 18.00 um
+   TopMetal1 straps      12053     2.8%            VSS TopMetal1 (369.18, 1485.42) 1.680 mA over 4.00 um
+   TopVia1 vias          13965     2.7%            VDD TopVia1 (1950.48, 535.38) 0.038 mA a cut, 16 cuts
+   Via1 vias             11979     2.6%            VSS Via1 (1156.38, 1723.68) 0.010 mA a cut, 10 cuts
+   Via2 vias             13112     2.6%            VSS Via2 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
+   Via3 vias             13112     2.6%            VSS Via3 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
+   Via4 vias             28762     2.6%            VSS Via4 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
+   pad u_pad_vss_south0  28        2.5%            VSS Metal4 (1835.00, 310.10) 0.800 mA over 15.80 um
+   pad u_pad_vdd_north0  28        2.5%            VDD Metal4 (431.00, 2404.10) 0.795 mA over 15.80 um
+   Metal2 straps         1860      2.5%            VDD Metal2 (339.62, 979.02) 0.014 mA over 0.29 um
+   TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.245 mA a cut, 5 cuts
+   TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.333 mA over 10.00 um
+   pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.572 mA over 15.80 um
+   pad u_pad_vss_north0  23        1.6%            VSS Metal4 (624.00, 2381.90) 0.491 mA over 15.80 um
+   pad u_pad_vdd_north1  28        1.3%            VDD Metal4 (1636.00, 2404.10) 0.408 mA over 15.80 um
+   pad u_pad_vss_north1  23        1.2%            VSS Metal4 (1830.00, 2381.90) 0.385 mA over 15.80 um
+   Metal3 straps         2480      0.8%            VDD Metal3 (339.62, 979.02) 0.003 mA over 0.20 um
+   TopVia2 I/O ring      732       0.8%            VSS TopVia2 (309.00, 1548.00) 0.078 mA a cut, 9 cuts
+   ====================  ========  ==============  =======================================================
+
+.. end current
+
+The rails are the Metal1 follow-pin rails of the cell rows. The Metal2 to
+Metal4 straps are the landing shapes of the via stacks down to the rails and
+to the SRAM supply pins. Each pad class holds the supply pins of
+one core supply pad, its bond pad and its connections to the core ring. The
+I/O ring classes hold the core rails that run through every other I/O cell
+and corner, and their connections to the core ring. Segments that end on a
+cell or macro pin, into which the grid feeds, are not judged.
+
+6.4 Power grid
+--------------
+
+The power grid is shown below without cells and signal wires: the core ring
+and its pad connections, the TopMetal1 straps (blue) and TopMetal2 straps
+(yellow) over the core, the Metal5 straps (green) over the upright SRAM rows,
+and the TopMetal1 straps over the turned SRAMs of the west and east edges.
+Pad cells and SRAMs are drawn as outlines. The Metal1 rails are left out. The
+picture is generated from the final database of run signoff_full3 by
+scripts/handoff/grid_def.tcl and flow/lib/picture.py (``make handoff-doc``).
+
+.. image:: sdu_chip_grid.png
+   :width: 100%
+   :alt: Power grid of sdu_chip, final database of run signoff_full3
+
+7 Hand-off views
+================
+
+``make handoff`` builds the views listed below into build/handoff/ from the
+final database and GDS (HANDOFF_DB, HANDOFF_GDS, by default
+build/sdu_chip/6_final.odb and .gds) and from the extraction of a sign-off
+run (HANDOFF_SIGNOFF, by default build/signoff/sdu_chip, where ``make
+signoff`` leaves it). ``make signoff`` does not build them. A view that
+cannot be made stops the build. SHA256SUMS and SOURCES name the inputs and
+the commit.
+
+.. table:: Hand-off views
+
+   ===========================  ==============================================================
+   File                         Content
+   ===========================  ==============================================================
+   sdu_chip.gds                 final layout with seal ring and fill, a copy of 6_final.gds
+   sdu_chip.lef                 abstract: outline, bond pad pins, blockages on every layer
+   sdu_chip.v                   gate-level netlist without supplies and physical-only cells
+   sdu_chip_pg.v                gate-level netlist with supply connections, every cell
+   sdu_chip_pads.csv            pad order and positions, as in section 2.2
+   sdu_chip_slow.spef           sign-off's parasitics, slow corner
+   sdu_chip_typical.spef        sign-off's parasitics, typical corner
+   sdu_chip_fast.spef           sign-off's parasitics, fast corner
+   sdu_chip_func.sdc            functional mode
+   sdu_chip_bist.sdc            BIST mode
+   sdu_chip_shift.sdc           scan shift and capture mode
+   sdu_chip_slow.lib            timing model, slow corner, functional mode
+   sdu_chip_typical.lib         timing model, typical corner, functional mode
+   sdu_chip_fast.lib            timing model, fast corner, functional mode
+   ===========================  ==============================================================
+
+The netlist without supplies leaves out the cells that have no signal pin:
+fill cells, pad fillers, corners and the supply pads. The SPEF files use the
+divider ``|``, and the names that the clock tree builder gave with slashes
+are plain names there, as in the netlists.
+
+Each SDC is written by OpenSTA's write_sdc after the mode's constraint file
+is read on the final database with propagated clocks, so it is flat and holds
+every file that the mode sources. It is not a copy of the mode file.
+
+Each timing model is written by OpenSTA's write_timing_model in a session of
+its own, which reads that corner's cell, pad and SRAM libraries, the final
+database, the corner's SPEF and the functional constraints. With several
+corners loaded in one session the fast model was written with the slow
+delays. The writer sets port delays, port loads and derates aside, so the
+models hold no on-chip variation, and the setup, hold and clock-to-output
+values hold for the 1 ns input edge of the constraints. The constraints set
+no driving cell, so nothing else shapes the input slew. The forwarded
+sort_clk is modelled as an output of clk's falling edge, because as a
+generated clock on its own port it would be timed against itself. The output
+delays are tables over the load, from the pad's own load axis.
+
+To build the views and the tables of this datasheet from run signoff_full3:
+
+.. code-block:: text
+
+   make handoff HANDOFF_DB=build/snap2/6_final.odb HANDOFF_GDS=build/snap2/6_final.gds \
+     HANDOFF_SIGNOFF=build/signoff/full3 HANDOFF_RUN=signoff_full3
+   make handoff-doc HANDOFF_DB=build/snap2/6_final.odb HANDOFF_SIGNOFF=build/signoff/full3 \
+     HANDOFF_RUN=signoff_full3 HANDOFF_PENDING="signoff_full4 spi_miso stat_* scan_out"
+
+``make handoff-doc`` rewrites the generated tables of this file and its two
+pictures. HANDOFF_PENDING fills the rows of the named pins with the name of
+the run whose figures are to replace them.
+
+8 Not covered
+=============
+
+The following is not covered by the figures above.
+
+* The workload power, and so the IR drop and the current density, rest on
+  the typical corner alone: typical cell, pad and SRAM models at 1.20 V and
+  25 C. They are estimates for the slow and fast corners.
+* The switching activity comes from a gate-level simulation without cell
+  delays, so glitch power is left out.
+* The IR drop is static. Dynamic drop, the package, the bond wires and the
+  board are not analysed, and the supplies are ideal at the bond pads.
+  IOVDD and IOVSS are not analysed, and the pads' own current is left out.
+* The current density is the DC average limit only. Segments that end on a
+  cell or macro pin are not judged.
+* The SRAMs, pad cells, corners, pad fillers and bond pads are black boxes
+  to sign-off's DRC and LVS, which leave their insides to the kit.
+* Antenna rules are not checked at the inputs of the output pads and bond
+  pads, for which the kit's LEF gives no gate area.
+* The output slew of the sort bus at 10 pF is not judged (section 3.2).
+* The timing models cover the functional mode only, without on-chip
+  variation.
+* The chip is not signed off. Run signoff_full3 ended with SIGNOFF FAIL on
+  two rows of its pending list (three nets over the capacitance limit, and
+  a netlist row that the run no longer needed), and the clock insertion and
+  skew of the project's own clock check missed their targets.
