@@ -47,6 +47,7 @@
       "+test=limits",
       "+test=reset_pin",
       "+test=reset_soft",
+      "+test=reset_frame",
       "+test=sweep",
       "+test=testmode"
     ]

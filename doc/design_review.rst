@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and each finding was shown with a concrete failing case and fixed in the plan.
-Findings C1 and C2 come from a second review of the plan made after the
+Findings C1 to C5 come from a second review of the plan made after the
 interface specification was written. Finding L1 comes from the first full
 sign-off run of the layout and changed the floorplan. The findings are listed below with the
 test or run that covers each one.
@@ -150,6 +150,46 @@ test or run that covers each one.
      - +test=reset_pin, +test=reset_soft (DET_RST while the lanes read an event, and a frame in
        the first cycle after the release)
      - passes (signoff bench, 01e39bc)
+   * - C3 rst_n in the middle of an SPI frame restarts the frame count
+     - rst_n pulses while spi_cs_n stays low and spi_sclk keeps clocking. The
+       frame logic leaves reset at the release and decodes the rest of the
+       frame as a new command, so data bits can write a register or memory
+       word or drive spi_miso. A host rule against it does not meet the
+       reset tests of the requirements.
+     - High
+     - After rst_n rises the frame logic stays in reset until spi_cs_n has
+       been seen high in clk, so the rest of a cut frame is ignored. The host
+       keeps spi_cs_n high for 80 ns after rst_n rises before the next frame
+       (interface specification, sections 5.2 and 8).
+     - +test=reset_frame (a 100 ns rst_n pulse released before every clock
+       of a three-word burst write, a write and a read, with commands
+       embedded in the data), +test=reset_pin
+     - passes (signoff bench, run mutants_fourth)
+   * - C4 A host write to a gate memory while the engines read it
+     - The host clears RUN as an event's last beat arrives and writes a gate
+       memory in the next frame. The write lands while the engines still
+       read that memory, so the event is judged against a mix of old and new
+       vertices.
+     - Medium
+     - Matrix and gate memory accesses are refused while RUN or RUNNING is
+       1, with MEM_ERR set (interface specification, section 5.3).
+     - +test=limits (the write lands 126 cycles before the sort word, on the
+       gate that the engine reads last; refused with MEM_ERR, region bits
+       as expected, and taken once RUNNING has fallen)
+     - passes (signoff bench, run mutants_fourth)
+   * - C5 Scan capture is timed in no mode
+     - Test mode merges the det_clk, spi_sclk and clk flops on one clock,
+       but only scan shift was constrained, with scan_en at 1. Capture
+       paths between the merged domains, and their hold, were never
+       checked, and the outcome of a capture at the pins was not specified.
+     - Medium
+     - Capture is specified (interface specification, section 2) and timed
+       in the shift mode with scan_en left free, so that both shift and
+       capture paths are checked at 25 MHz with the tester timing.
+     - +test=testmode (an SPI write shifted in on clk in capture and read
+       back), shift-mode setup and hold at slow and fast
+     - capture test passes (signoff bench, run mutants_fourth); capture
+       timing not yet shown by a sign-off timing run
    * - L1 The shared histogram channel cannot hold four pipelines
      - Two SRAM rows facing a 100 um channel leave 80 um of rows for four
        banks of about 23,500 um2 each. Placement put about half of each bank

@@ -29,7 +29,7 @@ All signal pads are 1.2 V core-side digital pads with 3.3 V I/O supply.
    ================  =====  =====  ==================================================
    Pin               Dir    Edge   Function
    ================  =====  =====  ==================================================
-   clk               in     south  core clock, 120 MHz (25 MHz in scan shift)
+   clk               in     south  core clock, 120 MHz (25 MHz in test modes)
    rst_n             in     south  chip reset, active low, asynchronous assertion
    det_clk           in     west   detector bus clock, 50 MHz, DDR
    det_frame         in     west   high during the 64 words of an event
@@ -54,12 +54,39 @@ All signal pads are 1.2 V core-side digital pads with 3.3 V I/O supply.
 In functional use test_mode and scan_en are 0 and scan_in is ignored. The
 order of the pads on each edge is given in the chip plan.
 
-Every output drives 10 pF, and inputs have edges of 1 ns. The status outputs
-are register outputs. Each settles within 25 ns of the rising clk edge at its
-pin that changes it, and is read by the board as a level with no hold time.
-In scan shift (test_mode and scan_en at 1, clk at 25 MHz) the tester changes
-inputs 5 to 15 ns after the rising clk edge at the pin and strobes outputs
-5 ns before the next rising edge.
+The sort bus outputs (sort_clk, sort_valid and sort_data) drive 10 pF. The
+other outputs (spi_miso, the status outputs and scan_out) each drive one
+receiver on a short trace, at most 2.5 pF. Inputs have edges of 1 ns. The
+status outputs are register outputs. Each settles within 25 ns of the rising
+clk edge at its pin that changes it, and is read by the board as a level with
+no hold time.
+
+The modes are set by test_mode and scan_en as listed below.
+
+.. table:: Modes
+
+   ============  =========  =======  ===============================================
+   Mode          test_mode  scan_en  Registers
+   ============  =========  =======  ===============================================
+   functional    0          0        on their own clocks (clk, det_clk, spi_sclk)
+   scan shift    1          1        shift the four chains from scan_in to scan_out
+   scan capture  1          0        take their functional next state
+   ============  =========  =======  ===============================================
+
+In both test modes clk runs at 25 MHz, and every register, those of det_clk
+and spi_sclk included, is clocked from clk through the test clock
+multiplexers. Every reset then comes from rst_n without synchronization. The
+tester changes inputs 5 to 15 ns after the rising clk edge at the pin and
+strobes outputs 5 ns before the next rising edge.
+
+In scan capture det_clk and spi_sclk are ignored and spi_cs_n resets nothing.
+The SPI frame logic leaves reset when rst_n rises and takes one bit of
+spi_mosi at every rising clk edge from then on, so a write frame of section
+5.1 shifted in from the release of rst_n takes effect as in functional use.
+The read data of a frame in scan capture is not specified, because the
+turnaround is then only eight clk cycles. Before test_mode falls, spi_cs_n
+must have been high with rst_n high for five clk cycles. The registers keep
+their values when test_mode falls with rst_n high.
 
 3 Detector bus
 ==============
@@ -182,7 +209,8 @@ when it rises. Every access is one 32-bit word at a 16-bit word address.
 A write takes effect only if the frame has at least 56 clocks, and in a burst
 each word takes effect when its 32nd bit has been clocked in. Clocks beyond
 the formats above are ignored. A frame with another command does nothing.
-spi_miso is 0 outside the data phase of a read.
+spi_mosi is ignored after the address of a read. spi_miso is 0 outside the
+data phase of a read.
 
 spi_miso changes after the rising edge of spi_sclk, one full period before
 the host samples it. Data bit 31 of a read is driven after the 32nd rising
@@ -206,6 +234,7 @@ The timing parameters at the pins are listed below.
    spi_cs_n low to first rising spi_sclk       40 ns min
    last rising spi_sclk to spi_cs_n high       40 ns min
    spi_cs_n high between frames                80 ns min
+   spi_cs_n high after rst_n rises             80 ns min
    input delay (mosi, cs_n), output delay      35 ns
    ==========================================  ========
 
@@ -448,14 +477,20 @@ minimum length.
 rst_n is asserted asynchronously and released synchronously in each clock
 domain. The registers (CTRL, SORT_REGION, HIST_CFG, GATE_HDR, BIST_CTRL) keep
 their values through CORE_RST and DET_RST. CORE_RST and DET_RST are set and
-cleared by two SPI writes, which are always more than 1 us apart. After rst_n
-the first SPI frame is taken whole.
+cleared by two SPI writes, which are always more than 1 us apart.
 
 While a reset is active, no port accepts a transfer. The detector bus ignores
 every beat while rst_n is low or CORE_RST or DET_RST is 1, and until the next
 rising edge with det_frame low after the release. sort_valid is 0 and sort_clk
 is low while rst_n is low or CORE_RST is 1. The SPI port ignores every clock
 while rst_n is low or spi_cs_n is high.
+
+After rst_n rises the SPI port also ignores spi_sclk until spi_cs_n has been
+high for the time given in section 5.2. A frame that rst_n cuts short is
+therefore ignored to its end. Its clocks after the release write nothing,
+spi_miso stays 0 from the fall of rst_n until spi_cs_n rises, and the next
+frame is taken whole. A write whose last clock comes at least 100 ns before
+rst_n falls takes effect, and a later one may be lost.
 
 While CORE_RST is 1, matrix and gate memory accesses are refused as while
 sorting (MEM_ERR is set), histogram reads return 0 and HIST_CLEAR writes are
@@ -471,12 +506,12 @@ An event that is aborted by a flush keeps the sequence number it was given
 when the lanes took it, so sequence numbers have no gap. Frames whose first
 beat comes at least 1 us after the last clock of the SPI write that clears
 CORE_RST or DET_RST are taken normally, and an earlier frame may be taken or
-ignored. rst_n must not rise while spi_cs_n is
-low, because the SPI port would then start counting in the middle of a frame.
+ignored.
 
 The first access after any reset ends is served normally: the first SPI frame
-after rst_n rises or spi_cs_n falls, the first frame on det_data whose first
-beat follows the release, and the first sort word.
+after rst_n rises that starts as section 5.2 allows, the first clock after
+spi_cs_n falls, the first frame on det_data whose first beat follows the
+release, and the first sort word.
 
 9 Lane count
 ============

@@ -724,6 +724,7 @@ module sdu_chip_tb;
   bit          spi_tx [0:SPI_BITS-1];
   bit          spi_rx [0:SPI_BITS-1];
   real         spi_cs_rise_ns = -1.0e9;
+  real         rst_rise_ns    = -1.0e9;
   real         spi_addr_cyc   = 0.0;
   real         spi_last_cyc   = 0.0;
   real         spi_last_ns    = 0.0;
@@ -731,8 +732,14 @@ module sdu_chip_tb;
   int          spi_nbits      = 0;
   logic [31:0] spi_buf [0:511];
 
+  // A frame starts once spi_cs_n has been high for CS_HIGH_NS, counted
+  // from the later of its rise and the rise of rst_n
+  function automatic real spi_free_ns();
+    return max2(spi_cs_rise_ns, rst_rise_ns) + CS_HIGH_NS;
+  endfunction
+
   task automatic spi_begin();
-    wait_until_ns(spi_cs_rise_ns + CS_HIGH_NS);
+    wait_until_ns(spi_free_ns());
     if (rst_n && spi_miso !== 1'b0)
       fail("spi_miso is not 0 between frames");
     spi_cs_n    = 1'b0;
@@ -1070,8 +1077,7 @@ module sdu_chip_tb;
   endtask
 
   always @(posedge rst_n)
-    if (spi_cs_n !== 1'b1)
-      fail("bench: rst_n rose while spi_cs_n was low");
+    rst_rise_ns = $realtime;
 
   task automatic pulse_rst_n(input real length_ns);
     rst_n          = 1'b0;
@@ -1140,7 +1146,7 @@ module sdu_chip_tb;
     real t_edge;
     real offset;
     int  f;
-    t_edge = max2($realtime, spi_cs_rise_ns + CS_HIGH_NS) + WRITE_EDGE_NS;
+    t_edge = max2($realtime, spi_free_ns()) + WRITE_EDGE_NS;
     offer(ev_ignored, t_edge - 600.0, -1.0, 64, EXP_NONE, TAG_NONE, f);
     offer(ev_first, t_edge + 1000.0, -1.0, 64, EXP_MODEL, TAG_NONE, f);
     soft_reset_leave(ctrl);
@@ -1823,6 +1829,8 @@ module sdu_chip_tb;
     int          f;
     int          drops;
     int          frame_errors;
+    logic [31:0] vertex [0:3];
+    real         write_cyc;
 
     load_case("hist");
     apply_setup(1'b0);
@@ -1981,6 +1989,48 @@ module sdu_chip_tb;
     wait_words();
     stop_run();
     check_reg(A_DROPS, drops, 32'hFFFF);
+
+    // Gate memory write while the engines read: RUN is cleared as the last
+    // beat of an event arrives and the next frame writes vertex 2 of gate
+    // 62 over its vertex 0. Gate 62 holds gate 0's polygon and drives every
+    // region bit, and the engine reads it last, so a write taken would
+    // leave a degenerate polygon and clear the region bits of the event.
+    spi_burst_read(A_GATEMEM, 4);
+    for (int k = 0; k < 4; k++)
+      vertex[k] = spi_buf[k];
+    spi_burst_write(A_GATEMEM + 16'd248, 4);
+    spi_write(A_GATE_HDR + 16'd62, setup_value(A_GATE_HDR, 32'h0));
+    spi_write(A_SORT_REGION, 32'h3E3E_3E3E);
+    if (expect_mem[22][75:72] == 4'h0)
+      fail("bench: event 22 sets no region bit");
+    start_run();
+    t0 = $realtime + 6000.0;
+    offer(22, t0, -1.0, 64, EXP_EVAL, TAG_NONE, f);
+    wait_until_ns(t0 + 65.0 * det_period_ns + 40.0 - WRITE_EDGE_NS);
+    spi_write(A_CTRL, 32'h0);
+    spi_write(A_GATEMEM + 16'd248, vertex[2]);
+    write_cyc = spi_last_cyc;
+    if (stat_run !== 1'b1)
+      fail("bench: stat_run fell before the gate memory write ended");
+    check_status(32'h20, 32'h20);
+    stop_run();
+    note($sformatf("gate memory write %0.1f cycles after the last beat, %0.1f cycles before the sort word",
+                   write_cyc - fr_last_cyc[f], fr_word_cyc[f] - write_cyc));
+    if (fr_word_cyc[f] - write_cyc > 264.0 || fr_word_cyc[f] - write_cyc < 40.0)
+      fail("bench: the gate memory write did not meet the gate evaluation");
+    spi_read(A_GATEMEM + 16'd248, v);
+    if (v !== vertex[0])
+      fail($sformatf("gate memory word 248 is %h after a write while RUNNING, was %h", v, vertex[0]));
+
+    // The same write once RUNNING has fallen
+    spi_write(A_CLEAR, 32'h20);
+    spi_write(A_GATEMEM + 16'd248, vertex[2]);
+    spi_read(A_GATEMEM + 16'd248, v);
+    if (v !== vertex[2])
+      fail($sformatf("gate memory word 248 is %h after a write with RUNNING 0, written %h", v, vertex[2]));
+    check_status(32'h00, 32'h21);
+    spi_write(A_GATE_HDR + 16'd62, 32'h0);
+    spi_write(A_SORT_REGION, setup_value(A_SORT_REGION, 32'h0));
 
     // The refused writes changed nothing
     spi_read(A_MATRIX, v);
@@ -2258,6 +2308,140 @@ module sdu_chip_tb;
   endtask
 
   //============================================================
+  // Run: reset_frame
+  //============================================================
+  // Gate memory 0 words 256 and up, which the datapath does not read
+  localparam logic [15:0] A_SPARE = A_GATEMEM + 16'h0100;
+
+  bit miso_watch   = 1'b0;
+  int cut_position = 0;
+
+  always @(spi_miso)
+    if (miso_watch && spi_miso !== 1'b0) begin
+      miso_watch = 1'b0;
+      fail($sformatf("spi_miso is %b in a frame cut by rst_n before clock %0d", spi_miso, cut_position + 1));
+    end
+
+  task automatic miso_watch_on();
+    miso_watch = 1'b1;
+    if (spi_miso !== 1'b0) begin
+      miso_watch = 1'b0;
+      fail($sformatf("spi_miso is %b in a frame cut by rst_n before clock %0d", spi_miso, cut_position + 1));
+    end
+  endtask
+
+  // The frame in spi_tx runs to its end while rst_n is low for 100 ns:
+  // it falls 50 ns before rising clock `position` and rises 30 ns before
+  // the next one (position 0: just after spi_cs_n falls). spi_miso is
+  // watched over the whole frame, or for a read from the fall of rst_n.
+  task automatic spi_cut_frame(input int nbits, input int position, input bit watch_all);
+    real t_begin;
+    real t_fall;
+    bit  mi;
+
+    t_begin      = max2(spi_free_ns(), $realtime + 100.0);
+    t_fall       = t_begin + 80.0 * real'(position) - 90.0;
+    cut_position = position;
+
+    // det_clk runs during the pulse and is held low otherwise
+    fork
+      begin
+        wait_until_ns(t_fall - 3.0 * det_period_ns);
+        det_paused = 1'b0;
+        ->det_resume;
+        wait_until_ns(t_fall);
+        pulse_rst_n(100.0);
+        #(2.0 * det_period_ns);
+        det_paused = 1'b1;
+      end
+      begin
+        wait_until_ns(watch_all ? t_begin : t_fall + 1.0);
+        miso_watch_on();
+      end
+    join_none
+
+    wait_until_ns(t_begin);
+    spi_begin();
+    for (int i = 0; i < nbits; i++) begin
+      spi_bit(spi_tx[i], mi);
+      spi_rx[i] = mi;
+    end
+    spi_end();
+    miso_watch = 1'b0;
+  endtask
+
+  task automatic run_reset_frame();
+    logic [31:0] held [0:2];
+    logic [31:0] sent [0:2];
+    int          last_clock;
+
+    // Burst targets and the word that the embedded reads return
+    for (int k = 0; k < 3; k++) begin
+      held[k]    = 32'h1111_1111 * (k + 1);
+      spi_buf[k] = held[k];
+    end
+    spi_buf[3] = 32'hA5C3_5A3C;
+    spi_burst_write(A_SPARE, 4);
+    det_paused = 1'b1;
+
+    // The frames carry commands inside their data, which a frame logic
+    // restarted at the release would decode: a burst write to the second
+    // target and reads, which would drive spi_miso.
+
+    // Burst write of three words. A word whose last clock comes at least
+    // 100 ns before rst_n falls is written, a word whose last clock comes
+    // after the fall is not, and the word in between may go either way.
+    for (int p = 0; p < 120; p++) begin
+      sent[0] = {8'h0A, A_SPARE + 16'd1, 8'(p)};
+      sent[1] = {8'(p), 16'hC396, 8'h03};
+      sent[2] = {16'h0000, 8'h5A, 8'(p)};
+      tx_put(0, 32'h0A, 8);
+      tx_put(8, {16'h0, A_SPARE}, 16);
+      for (int k = 0; k < 3; k++)
+        tx_put(24 + 32 * k, sent[k], 32);
+      spi_cut_frame(120, p, 1'b1);
+      spi_burst_read(A_SPARE, 3);
+      for (int k = 0; k < 3; k++) begin
+        last_clock = 56 + 32 * k;
+        if ((last_clock <= p - 2 && spi_buf[k] !== sent[k]) ||
+            (last_clock >= p && spi_buf[k] !== held[k]) ||
+            (last_clock == p - 1 && spi_buf[k] !== sent[k] && spi_buf[k] !== held[k]))
+          fail($sformatf("burst cut before clock %0d: word %0d reads %h, held %h, sent %h",
+                         p + 1, k, spi_buf[k], held[k], sent[k]));
+        held[k] = spi_buf[k];
+      end
+    end
+
+    // Write to a register, never complete
+    for (int p = 0; p < 56; p++) begin
+      tx_put(0, 32'h02, 8);
+      tx_put(8, {16'h0, A_GATE_HDR + 16'd9}, 16);
+      tx_put(24, {8'h03, A_SPARE + 16'd3, 8'(p)}, 32);
+      spi_cut_frame(56, p, 1'b1);
+      check_reg(A_ID, CHIP_ID, 32'hFFFF_FFFF);
+      check_reg(A_GATE_HDR + 16'd9, 32'h0, 32'hFFFF_FFFF);
+    end
+
+    // Read of ID, with a burst read command on spi_mosi after the address
+    for (int p = 0; p < 64; p++) begin
+      tx_put(0, 32'h03, 8);
+      tx_put(8, {16'h0, A_ID}, 16);
+      tx_put(24, {8'h0B, A_SPARE + 16'd3, 8'h00}, 32);
+      tx_put(56, 32'hFF, 8);
+      spi_cut_frame(64, p, 1'b0);
+      for (int i = 33; i <= 64 && i <= p - 1; i++)
+        if (spi_rx[i-1] !== CHIP_ID[64-i]) begin
+          fail($sformatf("read cut before clock %0d: data bit %0d is %b before rst_n fell", p + 1, 64 - i, spi_rx[i-1]));
+          break;
+        end
+      check_reg(A_ID, CHIP_ID, 32'hFFFF_FFFF);
+    end
+    check_reg(A_SPARE + 16'd3, 32'hA5C3_5A3C, 32'hFFFF_FFFF);
+    det_paused = 1'b0;
+    ->det_resume;
+  endtask
+
+  //============================================================
   // Run: testmode
   //============================================================
   localparam real SHIFT_PERIOD_NS = 40.0;
@@ -2326,6 +2510,67 @@ module sdu_chip_tb;
     ->det_resume;
   endtask
 
+  // Scan capture of an SPI write. With test_mode 1 and scan_en 0 the SPI
+  // frame logic runs on clk and only rst_n resets it, so the frame starts
+  // at the release of rst_n and takes spi_mosi at every rising clk edge.
+  // spi_sclk stays low. Inputs change 10 ns after a rising clk edge and
+  // spi_miso is strobed 5 ns before the next one.
+  task automatic scan_capture_write(input logic [15:0] addr, input logic [31:0] data);
+    bit reported;
+
+    // rst_n falls in functional mode with det_clk held low
+    det_paused = 1'b1;
+    #(det_period_ns + 1.0);
+    rst_n          = 1'b0;
+    sort_check_on  = 1'b0;
+    sort_timing_on = 1'b0;
+    core_cleared();
+
+    // clk to the shift rate, then test_mode with scan_en left at 0
+    @(posedge clk);
+    clk_scale = SHIFT_PERIOD_NS / period_ns;
+    @(posedge clk);
+    #(10.0);
+    test_mode = 1'b1;
+    repeat (3) @(posedge clk);
+
+    // release and frame, one bit a cycle
+    #(10.0);
+    tx_put(0, 32'h02, 8);
+    tx_put(8, {16'h0, addr}, 16);
+    tx_put(24, data, 32);
+    rst_n         = 1'b1;
+    last_sort_clk = -1;
+    sort_check_on = 1'b1;
+    spi_cs_n      = 1'b0;
+    reported      = 1'b0;
+    for (int i = 0; i < 56; i++) begin
+      spi_mosi = spi_tx[i];
+      #(SHIFT_PERIOD_NS - 15.0);
+      if (spi_miso !== 1'b0 && !reported) begin
+        reported = 1'b1;
+        fail($sformatf("spi_miso is %b in a write frame in scan capture", spi_miso));
+      end
+      @(posedge clk);
+      #(10.0);
+    end
+    spi_mosi = 1'b0;
+    spi_cs_n = 1'b1;
+    spi_cs_rise_ns = $realtime;
+    repeat (16) @(posedge clk);
+
+    // back to functional mode
+    #(10.0);
+    test_mode = 1'b0;
+    @(posedge clk);
+    clk_scale  = 1.0;
+    det_paused = 1'b0;
+    ->det_resume;
+    wait_cycles(8);
+    sort_timing_on = 1'b1;
+    check_reg(addr, data, reg_mask(addr));
+  endtask
+
   task automatic run_testmode();
     real t0;
     int  f;
@@ -2391,6 +2636,10 @@ module sdu_chip_tb;
     check_reg(A_DROPS, 32'h0, 32'hFFFF);
     stop_run();
     check_all_matched();
+
+    // Scan capture
+    scan_capture_write(A_GATE_HDR + 16'd17, 32'h8305_0402);
+    check_reset_values(32'h0);
   endtask
 
   //============================================================
@@ -2416,6 +2665,7 @@ module sdu_chip_tb;
       "limits":     begin det_period_ns = 20.0;  det_phase_ns = 9.61;  watchdog_ns = 8.0e6;  end
       "reset_pin":  begin det_period_ns = 20.04; det_phase_ns = 11.07; watchdog_ns = 8.0e6;  end
       "reset_soft": begin det_period_ns = 20.0;  det_phase_ns = 17.3;  watchdog_ns = 8.0e6;  end
+      "reset_frame": begin det_period_ns = 20.0; det_phase_ns = 4.19;  watchdog_ns = 8.0e6;  end
       "sweep":      begin det_period_ns = 20.0;  det_phase_ns = 6.43;  watchdog_ns = 8.0e6;  end
       "testmode":   begin det_period_ns = 20.0;  det_phase_ns = 8.87;  watchdog_ns = 8.0e6;  end
       default: begin
@@ -2447,6 +2697,7 @@ module sdu_chip_tb;
       "limits":     run_limits();
       "reset_pin":  run_reset_pin();
       "reset_soft": run_reset_soft();
+      "reset_frame": run_reset_frame();
       "sweep":      run_sweep();
       "testmode":   run_testmode();
       default: ;

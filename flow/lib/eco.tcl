@@ -109,3 +109,32 @@ proc eco_check_guides {} {
   }
   return $missing
 }
+
+# Delay chains of the clock alignment, on the routed chip. The tree
+# script places a chain at the centre of the loads' instance, which for
+# an SRAM lies inside the macro: legalized far from its pins, three
+# buffers added 0.73 ns in place of 0.45 (hist0, routed). Here the chain
+# stands beside the net's driver, so the wire to the pins stays as it
+# was, and the gap is rounded to whole steps.
+proc eco_clock_delay_pins {prefix gap pins} {
+  set steps [expr {int(($gap - $::balance_tolerance_ns / 2) / $::balance_step_ns + 0.5)}]
+  if {$steps < 1} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set net [[lindex $pins 0] getNet]
+  lassign [clock_centre [lindex $pins 0]] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [clock_centre $iterm] x y
+    }
+  }
+  for {set i 0} {$i < $steps} {incr i} {
+    set count 0
+    while {[$block findInst ${prefix}_$count] ne "NULL"} {
+      incr count
+    }
+    set net [clock_buffer ${prefix}_$count $::balance_buffer $x $y $net $pins]
+  }
+  return $steps
+}

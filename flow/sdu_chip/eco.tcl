@@ -50,6 +50,8 @@ puts "eco: $chains balance chain ends made stronger"
 # chip's extracted clock arrivals.
 set tap_nets [lmap inst [$block getInsts] {expr {[string match clock_tap_* [$inst getName]] ? [[$inst findITerm X] getNet] : [continue]}}]
 set clk_tree [concat $tap_nets [clock_downstream $tap_nets slgcp|buf]]
+rename clock_delay_pins {}
+interp alias {} clock_delay_pins {} eco_clock_delay_pins
 puts "eco: [clock_align_bist $clk_tree] buffers on SRAM BIST clock pins"
 puts "eco: [clock_align_falling $clk_tree] buffers on falling-edge clock pins"
 
