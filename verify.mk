@@ -37,13 +37,41 @@ early: $(BUILD)/3_1_global.odb
 #--------------------------------------------------------------
 # Continuous integration
 #--------------------------------------------------------------
-CI_CHECKS := lock,design,bench,coverage,mutants
+# The three lanes fit 15 cores. Placement takes the 8 threads that the
+# flow's setup fixes, and early sign-off in that lane as many. Bench and
+# mutants get 5 jobs, enough for both testbench builds to start at once,
+# and coverage gets 2. A lane's output is shown when the lane ends, and
+# every lane runs to its end when another fails.
+CI_LANES       := ci-place ci-bench ci-coverage
+CI_PLACE_JOBS  := 8
+CI_BENCH_JOBS  := 5
+CI_COVER_JOBS  := 2
 
-ci: model
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-floorplan
+.PHONY: $(CI_LANES)
+
+ci:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -k -j $(words $(CI_LANES)) --output-sync=recurse $(CI_LANES) || status=1; \
+	echo "ci: $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s, load average $$(cut -d' ' -f1-3 /proc/loadavg)"; \
+	exit $$status
+
+ci-place:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) model || status=1; \
+	if $(MAKE) ci-flow; then \
+	  $(MAKE) early SIGNOFF_JOBS=$(CI_PLACE_JOBS) || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	echo "$@: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+ci-coverage:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CI_COVER_JOBS) --only coverage --out build/signoff/ci-coverage
 
 #--------------------------------------------------------------
 # Full sign-off
@@ -54,6 +82,6 @@ ci: model
 # checkout to GDS. It takes hours and runs outside CI.
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
