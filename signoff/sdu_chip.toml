@@ -209,7 +209,3 @@ module = "sdu_det_rx"
 text   = ["default:"]
 reason = "the state register only takes the six coded states"
 
-[[coverage.exclude]]
-module = "sdu_reset_sync"
-text   = ["test_mode ? rst_n"]
-reason = "test_mode selects the pad reset for scan shift, which the bench enters only with rst_n held low"
