@@ -15,10 +15,8 @@ datasheet gives what the board and package need: the die and pads, the
 electrical and timing conditions at the pins, the supply current and its IR
 drop, and the views handed over.
 
-Figures that were measured name the run that made them. Run signoff_full3 is
-the full sign-off of the database at commit fe32bdb. Figures marked
-(signoff_full4) are to be taken from the next full sign-off, because the pads
-or constraints that they depend on changed after run signoff_full3.
+Figures that were measured name the run that made them. Run signoff_full4 is
+the full sign-off of the database built from the sources of commit 4ccb948.
 
 2 Die and pad ring
 ==================
@@ -51,7 +49,7 @@ along the edge. The pitch of the pad centres along each edge is listed below.
 
 .. begin pad_ring
 
-.. table:: Pad ring (from the final database of run signoff_full3)
+.. table:: Pad ring (from the final database of run signoff_full4)
 
    =====  ====  ==============  ==============
    Edge   Pads  Pitch min (um)  Pitch max (um)
@@ -75,14 +73,11 @@ The 70 pads are listed below in the order of the inherited pinout, edge by
 edge and each edge from its south or west end. The table is generated from
 the final database by scripts/handoff/pad_table.tcl (``make handoff-doc``),
 which also writes it as sdu_chip_pads.csv among the hand-off views. It must
-not be edited by hand. In the database of run signoff_full3, spi_miso,
-stat_* and scan_out* still use sg13g2_IOPadOut4mA. From commit e0e46b8 on
-they use sg13g2_IOPadOut30mA, and the table is generated again from the next
-final database.
+not be edited by hand.
 
 .. begin pads
 
-.. table:: Pad order (from the final database of run signoff_full3)
+.. table:: Pad order (from the final database of run signoff_full4)
 
    =====  ===  ===============  ====================  ===================  ==============  ===========  =====
    Edge   Pos  Pad centre (um)  Bond pad centre (um)  Pad cell             Signal          Direction    Drive
@@ -129,10 +124,10 @@ final database.
    East   20   2462.0, 2310.0   2587.0, 2310.0        sg13g2_IOPadOut30mA  sort_data[15]   Output       30 mA
    North  1    473.0, 2462.0    473.0, 2587.0         sg13g2_IOPadVdd      VDD             Core supply  1.2 V
    North  2    667.0, 2462.0    667.0, 2587.0         sg13g2_IOPadVss      VSS             Core ground  --
-   North  3    861.0, 2462.0    861.0, 2587.0         sg13g2_IOPadOut4mA   stat_run        Output       4 mA
-   North  4    1055.0, 2462.0   1055.0, 2587.0        sg13g2_IOPadOut4mA   stat_overrun    Output       4 mA
-   North  5    1249.0, 2462.0   1249.0, 2587.0        sg13g2_IOPadOut4mA   stat_bist_done  Output       4 mA
-   North  6    1442.0, 2462.0   1442.0, 2587.0        sg13g2_IOPadOut4mA   stat_bist_fail  Output       4 mA
+   North  3    861.0, 2462.0    861.0, 2587.0         sg13g2_IOPadOut30mA  stat_run        Output       30 mA
+   North  4    1055.0, 2462.0   1055.0, 2587.0        sg13g2_IOPadOut30mA  stat_overrun    Output       30 mA
+   North  5    1249.0, 2462.0   1249.0, 2587.0        sg13g2_IOPadOut30mA  stat_bist_done  Output       30 mA
+   North  6    1442.0, 2462.0   1442.0, 2587.0        sg13g2_IOPadOut30mA  stat_bist_fail  Output       30 mA
    North  7    1636.0, 2462.0   1636.0, 2587.0        sg13g2_IOPadVdd      VDD             Core supply  1.2 V
    North  8    1830.0, 2462.0   1830.0, 2587.0        sg13g2_IOPadVss      VSS             Core ground  --
    North  9    2024.0, 2462.0   2024.0, 2587.0        sg13g2_IOPadIOVdd    IOVDD           I/O supply   3.3 V
@@ -142,17 +137,17 @@ final database.
    South  3    535.0, 230.0     535.0, 105.0          sg13g2_IOPadIn       spi_sclk        Input        --
    South  4    620.0, 230.0     620.0, 105.0          sg13g2_IOPadIn       spi_cs_n        Input        --
    South  5    705.0, 230.0     705.0, 105.0          sg13g2_IOPadIn       spi_mosi        Input        --
-   South  6    790.0, 230.0     790.0, 105.0          sg13g2_IOPadOut4mA   spi_miso        Output       4 mA
+   South  6    790.0, 230.0     790.0, 105.0          sg13g2_IOPadOut30mA  spi_miso        Output       30 mA
    South  7    875.0, 230.0     875.0, 105.0          sg13g2_IOPadIn       scan_en         Input        --
    South  8    960.0, 230.0     960.0, 105.0          sg13g2_IOPadIn       test_mode       Input        --
    South  9    1045.0, 230.0    1045.0, 105.0         sg13g2_IOPadIn       scan_in[0]      Input        --
    South  10   1130.0, 230.0    1130.0, 105.0         sg13g2_IOPadIn       scan_in[1]      Input        --
    South  11   1215.0, 230.0    1215.0, 105.0         sg13g2_IOPadIn       scan_in[2]      Input        --
    South  12   1300.0, 230.0    1300.0, 105.0         sg13g2_IOPadIn       scan_in[3]      Input        --
-   South  13   1385.0, 230.0    1385.0, 105.0         sg13g2_IOPadOut4mA   scan_out[0]     Output       4 mA
-   South  14   1470.0, 230.0    1470.0, 105.0         sg13g2_IOPadOut4mA   scan_out[1]     Output       4 mA
-   South  15   1555.0, 230.0    1555.0, 105.0         sg13g2_IOPadOut4mA   scan_out[2]     Output       4 mA
-   South  16   1640.0, 230.0    1640.0, 105.0         sg13g2_IOPadOut4mA   scan_out[3]     Output       4 mA
+   South  13   1385.0, 230.0    1385.0, 105.0         sg13g2_IOPadOut30mA  scan_out[0]     Output       30 mA
+   South  14   1470.0, 230.0    1470.0, 105.0         sg13g2_IOPadOut30mA  scan_out[1]     Output       30 mA
+   South  15   1555.0, 230.0    1555.0, 105.0         sg13g2_IOPadOut30mA  scan_out[2]     Output       30 mA
+   South  16   1640.0, 230.0    1640.0, 105.0         sg13g2_IOPadOut30mA  scan_out[3]     Output       30 mA
    South  17   1735.0, 230.0    1735.0, 105.0         sg13g2_IOPadVdd      VDD             Core supply  1.2 V
    South  18   1835.0, 230.0    1835.0, 105.0         sg13g2_IOPadVss      VSS             Core ground  --
    South  19   2242.0, 230.0    2242.0, 105.0         sg13g2_IOPadIOVdd    IOVDD           I/O supply   3.3 V
@@ -289,9 +284,8 @@ the constraints of each mode apply at the pins.
 The tester inputs of shift mode are det_frame, det_data[15:0], spi_mosi,
 spi_cs_n, scan_en and scan_in[3:0]. A sort word is launched 1.5 core
 periods before the rising sort_clk edge that samples it and holds for a
-whole sort_clk period. In run signoff_full3 the shift constraints timed
-scan shift alone, with scan_en held at 1. From commit e0e46b8 on they time
-capture as well, with scan_en driven by the tester like the other inputs.
+whole sort_clk period. The shift constraints time scan shift and capture,
+with scan_en driven by the tester like the other inputs.
 
 5.2 Slack
 ---------
@@ -308,43 +302,45 @@ detector registers starts inside the chip.
 
 .. begin pin_timing
 
-.. table:: Worst slack at the pins (run signoff_full3)
+.. table:: Worst slack at the pins (run signoff_full4)
 
-   =====  ===============  ===============  ===============  ===============  ===============
-   Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)   Hold fast (ns)
-   =====  ===============  ===============  ===============  ===============  ===============
-   func   det_data[15:0]   +2.025           +3.624           +0.809           +0.126
-   func   det_frame        +3.602           +4.140           +0.415           +0.459
-   func   sort_data[15:0]  +5.090           +5.224           +1.361           +2.402
-   func   sort_valid       +5.418           +5.328           +1.445           +2.413
-   func   spi_cs_n         +2.290           +3.454           +40.991          +40.656
-   func   spi_mosi         +2.999           +3.650           +38.775          +39.429
-   func   spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
-   func   stat_*           (signoff_full4)  (signoff_full4)  --               --
-   func   rst_n            +5.651           +7.045           --               --
-   func   scan_out[3:0]    (signoff_full4)  (signoff_full4)  --               --
-   bist   det_data[15:0]   +2.025           +3.624           +0.809           +0.126
-   bist   det_frame        +3.602           +4.140           +0.415           +0.459
-   bist   sort_data[15:0]  +5.090           +5.224           +1.361           +2.402
-   bist   sort_valid       +5.418           +5.328           +1.445           +2.413
-   bist   spi_cs_n         +2.290           +3.454           +40.991          +40.656
-   bist   spi_mosi         +2.999           +3.650           +38.775          +39.429
-   bist   spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
-   bist   stat_*           (signoff_full4)  (signoff_full4)  --               --
-   bist   rst_n            +5.651           +7.045           --               --
-   bist   scan_out[3:0]    (signoff_full4)  (signoff_full4)  --               --
-   shift  det_data[15:0]   +3.102           +4.189           --               --
-   shift  det_frame        +24.634          +24.351          +3.221           +4.173
-   shift  sort_clk         +4.945           +10.167          +27.992          +23.560
-   shift  sort_data[15:0]  +26.138          +31.038          +6.869           +2.761
-   shift  sort_valid       +26.465          +31.146          +6.953           +2.771
-   shift  spi_mosi         +24.285          +24.246          +2.354           +3.770
-   shift  spi_miso         (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
-   shift  stat_*           (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
-   shift  rst_n            +13.307          +17.288          --               --
-   shift  scan_in[3:0]     +5.958           +5.316           +2.490           +3.823
-   shift  scan_out[3:0]    (signoff_full4)  (signoff_full4)  (signoff_full4)  (signoff_full4)
-   =====  ===============  ===============  ===============  ===============  ===============
+   =====  ===============  ===============  ===============  ==============  ==============
+   Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
+   =====  ===============  ===============  ===============  ==============  ==============
+   func   det_data[15:0]   +2.001           +3.624           +0.830          +0.131
+   func   det_frame        +3.483           +4.102           +0.538          +0.497
+   func   sort_data[15:0]  +4.914           +5.082           +1.906          +2.652
+   func   sort_valid       +5.166           +5.171           +1.919          +2.651
+   func   spi_cs_n         +2.196           +3.384           +40.773         +40.619
+   func   spi_mosi         +2.695           +3.546           +38.991         +39.507
+   func   spi_miso         +38.782          +42.242          +5.252          +1.940
+   func   stat_*           +17.043          +21.620          --              --
+   func   rst_n            +6.181           +7.009           --              --
+   func   scan_out[3:0]    +16.698          +21.538          --              --
+   bist   det_data[15:0]   +2.001           +3.624           +0.830          +0.131
+   bist   det_frame        +3.483           +4.102           +0.538          +0.497
+   bist   sort_data[15:0]  +4.914           +5.082           +1.906          +2.652
+   bist   sort_valid       +5.166           +5.171           +1.919          +2.651
+   bist   spi_cs_n         +2.196           +3.384           +40.773         +40.619
+   bist   spi_mosi         +2.695           +3.546           +38.991         +39.507
+   bist   spi_miso         +38.782          +42.242          +5.252          +1.940
+   bist   stat_*           +17.043          +21.620          --              --
+   bist   rst_n            +6.181           +7.009           --              --
+   bist   scan_out[3:0]    +16.698          +21.538          --              --
+   shift  det_data[15:0]   +3.088           +4.183           --              --
+   shift  det_frame        +24.525          +24.317          +3.334          +4.206
+   shift  sort_clk         +5.512           +10.435          +27.503         +23.324
+   shift  sort_data[15:0]  +26.475          +31.143          +6.847          +2.742
+   shift  sort_valid       +26.727          +31.232          +6.860          +2.742
+   shift  spi_cs_n         +25.553          +24.732          +2.519          +3.868
+   shift  spi_mosi         +24.050          +24.170          +2.494          +3.817
+   shift  spi_miso         +27.285          +31.552          +6.606          +2.565
+   shift  stat_*           +26.793          +31.370          +6.288          +2.478
+   shift  rst_n            +12.547          +17.027          --              --
+   shift  scan_en          +0.770           +3.486           +4.318          +4.369
+   shift  scan_in[3:0]     +5.431           +5.067           +2.554          +3.850
+   shift  scan_out[3:0]    +26.448          +31.288          +6.469          +2.520
+   =====  ===============  ===============  ===============  ==============  ==============
 
 .. end pin_timing
 
@@ -363,34 +359,33 @@ cycles, random detector data, all 64 gates enabled and every histogram
 counting. Sign-off takes the switching activity of the gate-level simulation
 of that run over the window that the [power] table of the sign-off
 configuration names, from the run's workload start to its workload end
-(5,336,389 to 5,520,312 ns in run signoff_full3, 183.9 us or about 49
+(5,336,400 to 5,520,300 ns in run signoff_full4, 183.9 us or about 49
 events), and computes the power at the typical corner. The power it gave is
 listed below by group.
 
 .. begin power
 
-.. table:: Workload power (run signoff_full3)
+.. table:: Workload power (run signoff_full4)
 
    =========================  ==========  ======
    Group                      Power (mW)  Share
    =========================  ==========  ======
-   Clock network              24.7        27.1%
-   Registers                  16.3        17.9%
-   Combinational logic        14.1        15.5%
-   SRAMs                      15.0        16.4%
-   Pads                       21.0        23.1%
-   Total                      91.1        100.0%
-   of which internal          54.7        60.1%
-   of which switching         36.4        39.9%
+   Clock network              24.8        27.7%
+   Registers                  16.4        18.3%
+   Combinational logic        14.1        15.8%
+   SRAMs                      15.0        16.7%
+   Pads                       19.3        21.5%
+   Total                      89.6        100.0%
+   of which internal          61.0        68.1%
+   of which switching         28.6        31.9%
    of which leakage           0.019       0.02%
-   Core supply (IR analysis)  70.1        76.9%
+   Core supply (IR analysis)  70.3        78.4%
    =========================  ==========  ======
 
 .. end power
 
-The pad power of run signoff_full3 was computed with 10 pF on every output.
-From commit e0e46b8 on, the outputs other than the sort bus are timed and
-loaded at 2.5 pF, so the pad share of the next run will be lower. The IR
+The pad power is computed with 10 pF on the sort bus and 2.5 pF on the
+other outputs. The IR
 analysis takes the core supply alone, since the pads' own current does not
 flow through the core grid.
 
@@ -407,14 +402,14 @@ generated from sign-off's IR results by scripts/handoff/ir_report.py.
 
 .. begin ir_drop
 
-.. table:: Static IR drop per rail (run signoff_full3)
+.. table:: Static IR drop per rail (run signoff_full4)
 
-   ====  ==================  ===================  =====  ====================================  =============
-   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                        Location (um)
-   ====  ==================  ===================  =====  ====================================  =============
-   VDD   5.63 (0.47%)        7.03 (0.59%)         2%     u_core/fanout12261                    1379.5, 586.1
-   VSS   4.87 (0.41%)        6.09 (0.51%)         2%     u_core/u_path/u_unmix/u_lane4/_4542_  890.0, 582.4
-   ====  ==================  ===================  =====  ====================================  =============
+   ====  ==================  ===================  =====  ============================================  =============
+   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                                Location (um)
+   ====  ==================  ===================  =====  ============================================  =============
+   VDD   5.65 (0.47%)        7.06 (0.59%)         2%     u_core/u_reg_reset_sync/stage_q[1]$_DFF_PN0_  957.2, 585.4
+   VSS   4.88 (0.41%)        6.11 (0.51%)         2%     u_core/fanout12399                            672.4, 582.3
+   ====  ==================  ===================  =====  ============================================  =============
 
 .. end ir_drop
 
@@ -424,9 +419,9 @@ scale for both rails.
 
 .. image:: sdu_chip_ir_drop.png
    :width: 100%
-   :alt: Static IR drop of VDD and VSS over the die, run signoff_full3
+   :alt: Static IR drop of VDD and VSS over the die, run signoff_full4
 
-In run signoff_full3 the drop is largest in the lane band just above the
+In run signoff_full4 the drop is largest in the lane band just above the
 matrix SRAMs of the south strip, west of the south supply pads.
 
 6.3 Current density
@@ -443,41 +438,41 @@ for the verdict alone) from sign-off's IR results and the final database.
 
 .. begin current
 
-.. table:: Current density at 1.25 x the workload power, run signoff_full3
+.. table:: Current density at 1.25 x the workload power, run signoff_full4
 
    ====================  ========  ==============  =======================================================
    Class                 Segments  Share of limit  Worst element
    ====================  ========  ==============  =======================================================
-   Metal1 rails          675774    33.4%           VDD Metal1 (344.55, 979.02) 0.147 mA over 0.44 um
-   pad u_pad_vdd_west0   36        11.3%           VDD Metal4 (287.90, 1152.50) 3.586 mA over 15.80 um
-   pad u_pad_vdd_east0   35        8.9%            VDD Metal4 (2404.10, 1152.50) 2.821 mA over 15.80 um
-   pad u_pad_vss_west0   253       7.8%            VSS TopMetal1 (309.00, 1498.00) 21.038 mA over 18.00 um
-   Metal5 straps         12438     7.6%            VDD Metal5 (1947.13, 535.38) 0.611 mA over 4.00 um
-   Metal4 straps         7548      7.1%            VSS Metal4 (417.90, 1503.10) 0.626 mA over 4.42 um
-   Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.957 mA over 15.80 um
-   Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.229 mA over 18.00 um
-   Metal5 I/O ring       426       6.2%            VSS Metal5 (2383.00, 990.00) 2.229 mA over 18.00 um
-   TopMetal2 straps      8291      5.0%            VDD TopMetal2 (341.88, 1421.28) 6.449 mA over 8.00 um
-   pad u_pad_vss_east0   27        4.6%            VSS Metal4 (2381.90, 1498.00) 1.455 mA over 15.80 um
-   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.121 mA over 3.33 um
-   TopMetal1 ring        683       3.8%            VDD TopMetal1 (341.88, 1197.42) 5.766 mA over 10.00 um
-   TopMetal1 I/O ring    862       3.2%            VSS TopMetal1 (2383.00, 1599.00) 8.696 mA over 18.00 um
-   TopMetal1 straps      12053     2.8%            VSS TopMetal1 (369.18, 1485.42) 1.680 mA over 4.00 um
-   TopVia1 vias          13965     2.7%            VDD TopVia1 (1950.48, 535.38) 0.038 mA a cut, 16 cuts
-   Via1 vias             11979     2.6%            VSS Via1 (1156.38, 1723.68) 0.010 mA a cut, 10 cuts
-   Via2 vias             13112     2.6%            VSS Via2 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
-   Via3 vias             13112     2.6%            VSS Via3 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
-   Via4 vias             28762     2.6%            VSS Via4 (1156.68, 1723.68) 0.010 mA a cut, 10 cuts
-   pad u_pad_vss_south0  28        2.5%            VSS Metal4 (1835.00, 310.10) 0.800 mA over 15.80 um
-   pad u_pad_vdd_north0  28        2.5%            VDD Metal4 (431.00, 2404.10) 0.795 mA over 15.80 um
-   Metal2 straps         1860      2.5%            VDD Metal2 (339.62, 979.02) 0.014 mA over 0.29 um
-   TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.245 mA a cut, 5 cuts
-   TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.333 mA over 10.00 um
-   pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.572 mA over 15.80 um
-   pad u_pad_vss_north0  23        1.6%            VSS Metal4 (624.00, 2381.90) 0.491 mA over 15.80 um
-   pad u_pad_vdd_north1  28        1.3%            VDD Metal4 (1636.00, 2404.10) 0.408 mA over 15.80 um
-   pad u_pad_vss_north1  23        1.2%            VSS Metal4 (1830.00, 2381.90) 0.385 mA over 15.80 um
-   Metal3 straps         2480      0.8%            VDD Metal3 (339.62, 979.02) 0.003 mA over 0.20 um
+   Metal1 rails          678540    35.2%           VDD Metal1 (344.55, 948.78) 0.155 mA over 0.44 um
+   pad u_pad_vdd_west0   36        11.4%           VDD Metal4 (287.90, 1152.50) 3.598 mA over 15.80 um
+   pad u_pad_vdd_east0   35        9.0%            VDD Metal4 (2404.10, 1152.50) 2.831 mA over 15.80 um
+   pad u_pad_vss_west0   253       7.8%            VSS TopMetal1 (309.00, 1498.00) 21.100 mA over 18.00 um
+   Metal5 straps         12438     7.7%            VDD Metal5 (1947.13, 535.38) 0.615 mA over 4.00 um
+   Metal4 straps         7548      7.1%            VSS Metal4 (417.90, 1503.10) 0.627 mA over 4.42 um
+   Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.963 mA over 15.80 um
+   Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.235 mA over 18.00 um
+   Metal5 I/O ring       426       6.2%            VSS Metal5 (2383.00, 990.00) 2.235 mA over 18.00 um
+   TopMetal2 straps      8291      5.0%            VDD TopMetal2 (341.88, 1421.28) 6.457 mA over 8.00 um
+   Via1 vias             11937     4.7%            VSS Via1 (854.07, 1723.68) 0.019 mA a cut, 10 cuts
+   Via2 vias             13112     4.7%            VSS Via2 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
+   Via3 vias             13112     4.7%            VSS Via3 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
+   Via4 vias             28762     4.7%            VSS Via4 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
+   pad u_pad_vss_east0   27        4.6%            VSS Metal4 (2381.90, 1498.00) 1.460 mA over 15.80 um
+   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.126 mA over 3.33 um
+   TopMetal1 ring        683       3.9%            VDD TopMetal1 (341.88, 1197.42) 5.776 mA over 10.00 um
+   TopVia1 vias          13965     3.3%            VSS TopVia1 (854.28, 1723.68) 0.047 mA a cut, 4 cuts
+   TopMetal1 I/O ring    862       3.2%            VSS TopMetal1 (2383.00, 1599.00) 8.731 mA over 18.00 um
+   TopMetal1 straps      12053     2.8%            VSS TopMetal1 (369.18, 1485.42) 1.684 mA over 4.00 um
+   Metal2 straps         1860      2.6%            VDD Metal2 (339.62, 948.78) 0.015 mA over 0.29 um
+   pad u_pad_vss_south0  28        2.5%            VSS Metal4 (1835.00, 310.10) 0.802 mA over 15.80 um
+   pad u_pad_vdd_north0  28        2.5%            VDD Metal4 (431.00, 2404.10) 0.798 mA over 15.80 um
+   TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.246 mA a cut, 5 cuts
+   TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.343 mA over 10.00 um
+   pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.573 mA over 15.80 um
+   pad u_pad_vss_north0  23        1.6%            VSS Metal4 (624.00, 2381.90) 0.492 mA over 15.80 um
+   pad u_pad_vdd_north1  28        1.3%            VDD Metal4 (1636.00, 2404.10) 0.409 mA over 15.80 um
+   pad u_pad_vss_north1  23        1.2%            VSS Metal4 (1830.00, 2381.90) 0.386 mA over 15.80 um
+   Metal3 straps         2480      0.8%            VDD Metal3 (339.62, 948.78) 0.003 mA over 0.20 um
    TopVia2 I/O ring      732       0.8%            VSS TopVia2 (309.00, 1548.00) 0.078 mA a cut, 9 cuts
    ====================  ========  ==============  =======================================================
 
@@ -499,12 +494,12 @@ and its pad connections, the TopMetal1 straps (blue) and TopMetal2 straps
 (yellow) over the core, the Metal5 straps (green) over the upright SRAM rows,
 and the TopMetal1 straps over the turned SRAMs of the west and east edges.
 Pad cells and SRAMs are drawn as outlines. The Metal1 rails are left out. The
-picture is generated from the final database of run signoff_full3 by
+picture is generated from the final database of run signoff_full4 by
 scripts/handoff/grid_def.tcl and flow/lib/picture.py (``make handoff-doc``).
 
 .. image:: sdu_chip_grid.png
    :width: 100%
-   :alt: Power grid of sdu_chip, final database of run signoff_full3
+   :alt: Power grid of sdu_chip, final database of run signoff_full4
 
 7 Hand-off views
 ================
@@ -559,14 +554,13 @@ sort_clk is modelled as an output of clk's falling edge, because as a
 generated clock on its own port it would be timed against itself. The output
 delays are tables over the load, from the pad's own load axis.
 
-To build the views and the tables of this datasheet from run signoff_full3:
+The views and the tables of this datasheet are built after ``make signoff``
+from its final database and sign-off folder:
 
 .. code-block:: text
 
-   make handoff HANDOFF_DB=build/snap2/6_final.odb HANDOFF_GDS=build/snap2/6_final.gds \
-     HANDOFF_SIGNOFF=build/signoff/full3 HANDOFF_RUN=signoff_full3
-   make handoff-doc HANDOFF_DB=build/snap2/6_final.odb HANDOFF_SIGNOFF=build/signoff/full3 \
-     HANDOFF_RUN=signoff_full3 HANDOFF_PENDING="signoff_full4 spi_miso stat_* scan_out"
+   make handoff HANDOFF_RUN=signoff_full4
+   make handoff-doc HANDOFF_RUN=signoff_full4
 
 ``make handoff-doc`` rewrites the generated tables of this file and its two
 pictures. HANDOFF_PENDING fills the rows of the named pins with the name of
@@ -594,7 +588,8 @@ The following is not covered by the figures above.
 * The output slew of the sort bus at 10 pF is not judged (section 3.2).
 * The timing models cover the functional mode only, without on-chip
   variation.
-* The chip is not signed off. Run signoff_full3 ended with SIGNOFF FAIL on
-  two rows of its pending list (three nets over the capacitance limit, and
-  a netlist row that the run no longer needed), and the clock insertion and
-  skew of the project's own clock check missed their targets.
+* The chip is not signed off. Run signoff_full4 ended with SIGNOFF FAIL:
+  the crossing check lacked an entry for rst_n in the shift mode, which a
+  run of that check alone then passed, and the items open in the pending
+  list remain (mutants, electrical, routing top_layer). The skew of the
+  project's own clock check missed its target (README, section 4).

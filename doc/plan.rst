@@ -440,27 +440,45 @@ The clk pad is the westmost pad of the south edge, about 2.6 mm in a straight
 line from the northeast sinks. A buffered trunk of double-width wire on Metal4
 and Metal5 runs about 1.9 mm from the pad to a root at the core centre, north
 beside the west strip and then east, so it crosses no SRAM. From the root a
-balanced tree of four quadrant taps feeds clock tree synthesis below them. The
-insertion budget is derived below.
+branch buffer a quarter core east and west feeds two quadrant taps each, and
+clock tree synthesis builds the tree below the taps. Delay buffers in front
+of the early clock gates and leaf nets balance the tree, and each SRAM's BIST
+clock pins are delayed to its own clock pins.
 
-.. table:: Clock insertion budget
+The clk pad passes a falling edge about 1.2 ns after a rising one at the slow
+corner with the 1 ns board edge (1.31 against 0.13 ns, late arrivals with
+the 5% derate). The falling-edge
+sort_clk divider therefore has a tap of its own. Its clock inverter is fed
+from the east branch buffer through two trunk buffers, and then delayed to
+the mean arrival of the rising-edge sinks. The insertion budget per segment
+is given below with the figures measured on the repaired chip at the slow
+corner (run clock_fall_tap, flow extraction scaled as in sign-off).
 
-   ==========================  =======  ===============================================
-   Segment                     Delay    Basis
-   ==========================  =======  ===============================================
-   Pad                         0.35 ns  sg13g2_IOPadIn at the slow corner
-   Trunk                       1.0 ns   1.9 mm of buffered wire at about 0.5 ns/mm
-   Quadrant taps               0.8 ns   about 0.9 mm from the root to a quadrant centre
-   Local tree and clock gates  1.0 ns   four levels at fanout 8 for about 1,600 sinks
-   Total                       3.15 ns  against the 3.5 ns limit
-   ==========================  =======  ===============================================
+.. table:: Clock insertion budget at the slow corner
 
-Skew is held to 0.6 ns, SRAM clock and BIST clock pins included. An SRAM clock
-pin fed early from a quadrant tap would arrive about 0.7 ns before the flops,
-over the skew limit by itself, so the SRAM pins are balanced with the flops.
-The SRAM read path then keeps 8.333 - 0.25 - 0.3 - 6.6 x 1.05 - 0.1 = 0.75 ns
-at the slow corner, after uncertainty, setup, the derated clock-to-output and
-the wire. The Liberty fanout limit of 8 binds the tree.
+   ===========================  ==========  ===========  ==================================
+   Segment                      Rising      Falling tap  Basis
+   ===========================  ==========  ===========  ==================================
+   Pad                          0.13 ns     1.31 ns      sg13g2_IOPadIn, 1 ns board edge
+   Trunk, 8 buffers             1.03 ns     1.12 ns      1.9 mm of wide wire
+   Branch buffer                0.19 ns     0.20 ns      a quarter core from the root
+   Quadrant tap or fall tap     0.17 ns     0.29 ns      tap, or two buffers over 422 um
+   Tree, clock gates, balance   1.3-1.9 ns  0.15 ns      levels and delay chains, inverter
+   Total                        2.84-3.46   3.06 ns      against the 3.5 ns limit
+   ===========================  ==========  ===========  ==================================
+
+The rising-edge sinks spread from 2.842 to 3.455 ns (1% and 99% of them at
+2.881 and 3.381 ns), which is 0.613 ns of skew against the 0.6 ns target.
+The latest pins are the histogram SRAMs' clock pins and the registers beside
+them, the earliest the BIST controller's registers. The tree is balanced
+with placement parasitics, and routing moves arrivals by up to 0.3 ns, so a
+balancing step on the extracted arrivals of the routed chip is the next
+change. An SRAM clock pin fed early from a quadrant tap would arrive about
+0.7 ns before the flops, over the skew limit by itself, so the SRAM pins are
+balanced with the flops. The SRAM read path then keeps
+8.333 - 0.25 - 0.3 - 6.6 x 1.05 - 0.1 = 0.75 ns at the slow corner, after
+uncertainty, setup, the derated clock-to-output and the wire. The Liberty
+fanout limit of 8 binds the tree.
 
 9 Test
 ======

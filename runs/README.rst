@@ -36,6 +36,12 @@ Area is the standard-cell area, buffers and ties included.
    eco_two_rounds, second  eco        -0.161    -0.161     0.088      0         0    --
    eco_two_rounds, fix     eco        0.099     0.000      0.094      0         0    1,181,748
    signoff_full3           sign-off   0.099     0.000      0.094      0         0    1,181,750
+   clock_fall_tap, halted  eco        -0.630    -19.595    -0.660     0         0    --
+   clock_fall_tap          clock      0.104     0.000      0.050      --        --   --
+   clock_fall_tap          route      -0.166    -0.166     -0.298     0         0    --
+   clock_fall_tap, second  eco        -0.335    -1.083     0.082      0         0    --
+   clock_fall_tap, fix     eco        0.103     0.000      0.087      0         0    --
+   signoff_full4           sign-off   0.103     0.000      0.087      0         0    1,187,222
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area

@@ -167,6 +167,14 @@ to     = ["u_core.u_spi.*"]
 modes  = ["func", "bist"]
 reason = "SPI frame and request logic is released asynchronously while spi_sclk is stopped, so no synchronizer is needed"
 
+# In test mode rst_n drives every register reset directly, so that scan
+# controls them, and its release is bounded by the shift constraints.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers; the tester releases rst_n within half a shift period, which shift.sdc bounds"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
