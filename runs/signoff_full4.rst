@@ -82,10 +82,10 @@ results are listed below.
    ==============  ======  ==========================================================
    scan_shift      pass    4 chains of 1,974 flops, 600 bits each, 0 mismatches
    reset_x         pass    11 control outputs known for 600 cycles after reset
-   check_clock     see     README, section 4
-   check_current   see     README, section 4
-   check_layers    see     README, section 4
-   check_final     see     README, section 4
+   check_clock     fail    insertion 3.454 ns (passes 3.5), skew 0.707 ns at slow (0.6)
+   check_current   pass    35.2% of the LEF limit at 1.25 times, Metal1 rails worst
+   check_layers    pass    no signal wire above Metal5 in the final DEF
+   check_final     pass    floorplan and scan targets, 0 failed
    ==============  ======  ==========================================================
 
 3 Not checked
