@@ -88,7 +88,21 @@ results are listed below.
    check_final     pass    floorplan and scan targets, 0 failed
    ==============  ======  ==========================================================
 
-3 Not checked
+3 Flow and sign-off extraction
+==============================
+
+The flow's extraction of the final database of run signoff_full3 and
+sign-off's slow-corner SPEF of the same database were compared net by net:
+the total capacitance of every one of the 2,324 nets over 50 fF agreed
+exactly (ratio 1.000), and both scale capacitance by 1.12 at slow. The
+three 300 fF misses of that run appear in the flow's own report after the
+last-fix stage's routing (u_hbank3/_0910_/Y 0.32 pF), not before it, so
+the cause was the routing after the check, not a difference of views.
+The last-fix stage now judges nets at 1.15 times the slow capacitance and
+checks again after its routing; in this run it caught 28 nets before and
+2 after routing, and the 300 fF misses are gone.
+
+4 Not checked
 =============
 
 The gate-level runs of the bench cover the synthesized netlist as
