@@ -66,10 +66,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [timing]
 max_fanout = 8
 
-# The other outputs drive one receiver on a short trace, at most 2.5 pF.
+# The other outputs drive the same board load as the sort bus: one
+# receiver input of up to 5 pF over up to 5 cm of trace at about 1 pF/cm.
 [[timing.port]]
 name    = ["spi_miso", "stat_*", "scan_out*"]
-load_ff = 2500
+load_ff = 10000
 
 # Scan shift and capture: the tester drives inputs 5 to 15 ns after the
 # rising clk edge and strobes outputs 5 ns before the next one.
@@ -83,12 +84,13 @@ name      = ["sort_*", "spi_miso", "stat_*", "scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
 
-# The 30 mA output pad's Liberty limit of 2.6 pF lies below the sort
-# bus's 10 pF, inside the range of its delay tables. No pad of the kit is
-# rated for that load.
+# Every output pad drives the board's 10 pF. The 30 mA pad's Liberty
+# limits (2.6 pF, 1.2 ns) lie below that load; its delay tables run from
+# 2 to 30 pF, so the load is inside their range. No pad of the kit is
+# rated for 10 pF.
 [[timing.macro_pin]]
-name   = ["u_pad_sort_*/pad"]
-reason = "sort bus pads drive the specification's 10 pF board load, which their delay tables cover"
+name   = ["u_pad_sort_*/pad", "u_pad_spi_miso/pad", "u_pad_stat_*/pad", "u_pad_scan_out_*/pad"]
+reason = "each output pad drives the specification's 10 pF board load, inside the 2 to 30 pF range of its delay tables"
 
 # The low half of each detector word is captured on the falling edge of
 # det_clk. The input pad passes a falling edge 0.7 to 2.4 ns after the
