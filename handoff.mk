@@ -94,13 +94,23 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DB) $(
 # Rows of pins whose figures are to come from a later run are filled
 # with its name, for example HANDOFF_PENDING="signoff_full4 spi_miso stat_*".
 HANDOFF_PENDING  ?=
-HANDOFF_FRAGMENTS := $(addprefix $(HANDOFF_DIR)/doc/,pads.rst pad_ring.rst pin_timing.rst power.rst ir_drop.rst current.rst)
+HANDOFF_FRAGMENTS := $(addprefix $(HANDOFF_DIR)/doc/,pads.rst pad_ring.rst pin_timing.rst output_edges.rst power.rst ir_drop.rst current.rst)
 PYTHON_KLAYOUT   ?= $(or $(PYTHON_EXE),python3)
 GRID_LAYERS      := OUTLINE=\#808080 Metal5=\#40a040 TopMetal1=\#3070c0 TopMetal2=\#c0a000
 
+# Output pad delay and edges at the board load, one session a corner
+$(HANDOFF_DIR)/output_edges_%.tsv: $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DB) $(HANDOFF_SCRIPTS)/output_edges.tcl $(SDC_FILES)
+	$(call handoff_step,edges_$*,env HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$< HANDOFF_OUT=$@ \
+	  $(HANDOFF_TOOL) $(HANDOFF_SCRIPTS)/output_edges.tcl)
+
+$(HANDOFF_DIR)/doc/output_edges.rst: $(HANDOFF_DIR)/output_edges_slow.tsv $(HANDOFF_DIR)/output_edges_fast.tsv \
+    $(HANDOFF_SCRIPTS)/output_edge_table.tcl
+	@mkdir -p $(HANDOFF_DIR)/doc
+	tclsh $(HANDOFF_SCRIPTS)/output_edge_table.tcl $(HANDOFF_RUN) $@ $(filter %.tsv,$^)
+
 # A miss of the 70% current density limit still gives its table, and any
 # other failure of the check stops the target.
-handoff-doc: $(HANDOFF_DIR)/doc/pads.rst $(HANDOFF_DIR)/doc/pad_ring.rst
+handoff-doc: $(HANDOFF_DIR)/doc/pads.rst $(HANDOFF_DIR)/doc/pad_ring.rst $(HANDOFF_DIR)/doc/output_edges.rst
 	@mkdir -p $(HANDOFF_LOGS)
 	rm -f doc/$(DESIGN)_ir_drop.png doc/$(DESIGN)_grid.png
 	tclsh $(HANDOFF_SCRIPTS)/pin_timing.tcl $(HANDOFF_SIGNOFF) $(HANDOFF_RUN) $(HANDOFF_DIR)/doc/pin_timing.rst \

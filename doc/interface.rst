@@ -54,12 +54,11 @@ All signal pads are 1.2 V core-side digital pads with 3.3 V I/O supply.
 In functional use test_mode and scan_en are 0 and scan_in is ignored. The
 order of the pads on each edge is given in the chip plan.
 
-The sort bus outputs (sort_clk, sort_valid and sort_data) drive 10 pF. The
-other outputs (spi_miso, the status outputs and scan_out) each drive one
-receiver on a short trace, at most 2.5 pF. Inputs have edges of 1 ns. The
-status outputs are register outputs. Each settles within 25 ns of the rising
-clk edge at its pin that changes it, and is read by the board as a level with
-no hold time.
+Every output drives a board load of 10 pF, which covers one receiver input
+of up to 5 pF on up to 5 cm of 50 ohm trace at about 1 pF/cm. Inputs have
+edges of 1 ns. The status outputs are register outputs. Each settles within
+25 ns of the rising clk edge at its pin that changes it, and is read by the
+board as a level with no hold time.
 
 The modes are set by test_mode and scan_en as listed below.
 

@@ -286,13 +286,12 @@ enable driven by scan_en, so gated flops shift in the shift mode.
 ======
 
 The 70 pads keep the predecessor's pinout by edge, 20 on the west, east and
-south edges and 10 on the north. Inputs use sg13g2_IOPadIn. The sort outputs,
-sort_clk included, drive the 10 pF board load that the specification fixes,
-and use sg13g2_IOPadOut30mA, the strongest output pad of the kit. Its Liberty
-limit of 2.6 pF lies below that load, inside the range of its delay tables.
-The other outputs (spi_miso, stat_* and scan_out) drive one receiver on a
-short trace, at most 2.5 pF as the interface specification states, and use
-the same pad, which is rated for that load. Pad instances are named after
+south edges and 10 on the north. Inputs use sg13g2_IOPadIn. Every output
+drives a 10 pF board load, one receiver input of up to 5 pF over up to 5 cm
+of trace, as the interface specification states, and uses
+sg13g2_IOPadOut30mA, the strongest output pad of the kit. Its Liberty limits
+(2.6 pF, 1.2 ns) lie below that load, which is inside the 2 to 30 pF range of
+its delay tables. No pad of the kit is rated for 10 pF. Pad instances are named after
 their port (u_pad_det_data_3) and supply pads after their edge
 (u_pad_vdd_north1).
 
