@@ -478,6 +478,39 @@ domain. The registers (CTRL, SORT_REGION, HIST_CFG, GATE_HDR, BIST_CTRL) keep
 their values through CORE_RST and DET_RST. CORE_RST and DET_RST are set and
 cleared by two SPI writes, which are always more than 1 us apart.
 
+The release of rst_n is counted in rising edges of clk and of det_clk at their
+pins. Edge 0 of a clock is its first rising edge at least 3 ns after rst_n
+rises, and rst_n rises at least 4 ns after the rising edge before it. Each
+domain leaves reset after its edge 1, with the outcomes at the pins listed
+below.
+
+.. table:: Release of rst_n
+
+   =========  ================================================================
+   Clock      Outcome
+   =========  ================================================================
+   clk        sort_clk first rises on the falling clk edge after edge 1, and
+              then on the falling edge after every odd edge (3, 5 and so on)
+              until the core is reset again. sort_valid and sort_data change
+              only on the even edges from edge 2 on. The first sort word
+              belongs to the first frame taken after stat_run rises.
+   det_clk    The receiver is ready for a frame whose first beat is on edge 3
+              or later, and ignores to its end a frame with det_frame high on
+              edge 2. Because rst_n also clears RUN, every frame after rst_n
+              is ignored and not counted until stat_run rises (section 6.1).
+   =========  ================================================================
+
+The 3 ns setup rests on the recovery time of the first flop of each reset
+synchronizer (sg13g2_sdfrbpq_1), at most 1.28 ns over the whole table of the
+slow-corner Liberty of the IHP SG13G2 standard cells (1.08 V, 125 C), and on
+the rising delay of the input pad, at most 0.37 ns at the same corner. The
+reset gate ahead of the flop is covered by the rounding, and the clock
+insertion delay, which only adds margin, is not counted. The 4 ns hold rests
+on the removal time of the same flop, at most 0.03 ns, and on the clock
+insertion delay of at most 3.5 ns. If rst_n rises less than 4 ns after a
+rising edge or less than 3 ns before one, that edge may act as edge 0, and
+every count then starts one edge earlier.
+
 While a reset is active, no port accepts a transfer. The detector bus ignores
 every beat while rst_n is low or CORE_RST or DET_RST is 1, and until the next
 rising edge with det_frame low after the release. sort_valid is 0 and sort_clk

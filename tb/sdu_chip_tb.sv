@@ -19,6 +19,10 @@ module sdu_chip_tb;
   localparam real WRITE_EDGE_NS = 4440.0;
   localparam real LATENCY_MAX  = 750.0;
 
+  // Setup and hold of the rst_n rise to the rising edges of clk and det_clk
+  localparam real RELEASE_SETUP_NS = 3.0;
+  localparam real RELEASE_HOLD_NS  = 4.0;
+
   // Deadline band in model terms: at or below LATE_EVAL the event must be
   // evaluated, at or above LATE_ABORT it must be aborted (pair rule 391/386)
   localparam real LATE_EVAL    = 57.0;
@@ -1079,7 +1083,7 @@ module sdu_chip_tb;
   always @(posedge rst_n)
     rst_rise_ns = $realtime;
 
-  task automatic pulse_rst_n(input real length_ns);
+  task automatic assert_rst_n();
     rst_n          = 1'b0;
     sort_check_on  = 1'b0;
     sort_timing_on = 1'b0;
@@ -1087,7 +1091,9 @@ module sdu_chip_tb;
     #(1.0);
     quiet_reported = 1'b0;
     sort_quiet_on  = 1'b1;
-    #(length_ns - 1.0);
+  endtask
+
+  task automatic release_rst_n();
     sort_quiet_on  = 1'b0;
     rst_n          = 1'b1;
     last_sort_clk  = -1;
@@ -1098,6 +1104,64 @@ module sdu_chip_tb;
         sort_timing_on = 1'b1;
       end
     join_none
+  endtask
+
+  task automatic pulse_rst_n(input real length_ns);
+    assert_rst_n();
+    #(length_ns - 1.0);
+    release_rst_n();
+  endtask
+
+  // Edges after a timed release
+  real    det_rise_ns    = -1.0e9;
+  longint sort_first_clk = -1;
+  bit     sort_first_low = 1'b0;
+
+  always @(posedge det_clk)
+    det_rise_ns = $realtime;
+
+  always @(posedge sort_clk)
+    if (sort_first_clk < 0) begin
+      sort_first_clk = clk_count;
+      sort_first_low = (clk === 1'b0);
+    end
+
+  // rst_n is held for its minimum length and released midway between two
+  // rising clk edges, at a point that also keeps the setup and hold to
+  // det_clk. edge0_clk is clk_count just before clk edge 0, and
+  // det_edge0_ns the time of det_clk edge 0.
+  task automatic pulse_rst_n_timed(output longint edge0_clk, output real det_edge0_ns);
+    real clk_ns;
+    real release_ns;
+    real det_before_ns;
+    assert_rst_n();
+    #(100.0);
+    forever begin
+      @(posedge clk);
+      clk_ns        = period_ns * clk_scale;
+      release_ns    = $realtime + 0.5 * (clk_ns + RELEASE_HOLD_NS - RELEASE_SETUP_NS);
+      det_before_ns = det_rise_ns;
+      while (det_before_ns + det_period_ns <= release_ns)
+        det_before_ns = det_before_ns + det_period_ns;
+      if (release_ns - det_before_ns >= RELEASE_HOLD_NS + 0.5 &&
+          det_before_ns + det_period_ns - release_ns >= RELEASE_SETUP_NS + 0.5)
+        break;
+    end
+    #(release_ns - $realtime);
+    edge0_clk      = clk_count;
+    det_edge0_ns   = det_before_ns + det_period_ns;
+    sort_first_clk = -1;
+    release_rst_n();
+  endtask
+
+  // sort_clk first rises on the falling clk edge after edge 1
+  task automatic check_sort_clk_start(input longint edge0_clk);
+    wait_cycles(6);
+    if (sort_first_clk < 0)
+      fail("sort_clk did not rise within six clk cycles of the release of rst_n");
+    else if (sort_first_clk - edge0_clk != 2 || !sort_first_low)
+      fail($sformatf("sort_clk first rose %s clk edge %0d of the rst_n release, expected on the falling edge after edge 1",
+                     sort_first_low ? "on the falling edge after" : "near rising", sort_first_clk - edge0_clk - 1));
   endtask
 
   // CORE_RST through CTRL: from the write's last clock the sort bus must go
@@ -2063,6 +2127,31 @@ module sdu_chip_tb;
     check_reg(A_EVENTS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // A frame in the first det_clk cycles after a timed release of rst_n.
+  // RUN is 0 after rst_n, so the frame must be ignored and not counted,
+  // whether its first beat is on edge 2, before the receiver could take it,
+  // or on edge 3, the first on which it could.
+  task automatic frame_after_release(input int ev, input int edge_index);
+    longint edge0_clk;
+    real    det_edge0_ns;
+    real    beat_ns;
+    int     f;
+    wait_det_idle();
+    pulse_rst_n_timed(edge0_clk, det_edge0_ns);
+    beat_ns = det_edge0_ns + real'(edge_index) * det_period_ns;
+    offer(ev, beat_ns - 1.0, -1.0, 64, EXP_NONE, TAG_NONE, f);
+    check_sort_clk_start(edge0_clk);
+
+    wait_det_idle();
+    if (fr_first_ns[f] - beat_ns > 0.01 || beat_ns - fr_first_ns[f] > 0.01)
+      fail($sformatf("bench: first beat at %0.3f ns, planned on det_clk edge %0d at %0.3f ns",
+                     fr_first_ns[f], edge_index, beat_ns));
+    check_reg(A_EVENTS, 32'h0, 32'hFFFF_FFFF);
+    check_reg(A_DROPS, 32'h0, 32'h0000_FFFF);
+    check_reg(A_FRAME_ERRORS, 32'h0, 32'h0000_FFFF);
+    check_status(32'h0, 32'h3F);
+  endtask
+
   task automatic run_reset_pin();
     real   t0;
     int    f;
@@ -2153,6 +2242,14 @@ module sdu_chip_tb;
     restart_case();
     offer_at(9, $realtime + 50.0, EXP_MODEL, TAG_NONE);
     offer_at(10, $realtime + 50.0 + 448.0 * period_ns, EXP_MODEL, TAG_NONE);
+    wait_words();
+    check_counters();
+
+    // Release timed to both clocks, then the first frame after RUN
+    frame_after_release(1, 2);
+    frame_after_release(2, 3);
+    restart_case();
+    offer_at(3, $realtime + 50.0, EXP_MODEL, TAG_NONE);
     wait_words();
     check_counters();
 
