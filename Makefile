@@ -92,7 +92,7 @@ CTS_IN      := $(BUILD)/3_place.odb $(FLOW_LIB) $(FLOW)/clock.tcl flow/lib/clock
 ROUTE_IN    := $(BUILD)/4_cts.odb $(FLOW_LIB) $(FLOW)/route.tcl $(SDC_FILES)
 ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl flow/lib/clock.tcl \
                flow/lib/eco.tcl flow/lib/eco_route.tcl $(SDC_FILES)
-FIX_IN      := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/eco_fix.tcl flow/lib/eco.tcl \
+FIX_IN      := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/eco_fix.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/skew.tcl \
                flow/lib/eco_route.tcl $(SDC_FILES)
 FINISH_IN   := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py flow/lib/metal_fill.py \
                flow/lib/eco.tcl $(SDC_FILES)

@@ -3,7 +3,9 @@
 #==============================================================
 source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
+source flow/lib/clock.tcl
 source flow/lib/eco.tcl
+source flow/lib/skew.tcl
 source flow/lib/eco_route.tcl
 set_thread_count $flow_threads
 file mkdir $report_dir
@@ -30,7 +32,10 @@ set strong [[ord::get_db] findMaster sg13g2_buf_8]
 # Nets that detour around an SRAM row read far over the slew and
 # capacitance limits, while the repair judges them by a straight
 # estimate and leaves them. A buffer driver is made stronger, and any
-# other driver gets a strong buffer beside it. Pads drive the board.
+# other driver gets a strong buffer at its output pin. Pads drive the
+# board. An SRAM output's buffer stood at the macro's origin in an
+# earlier version, so its new net crossed the macro (125 fF on a 64 fF
+# pin).
 proc eco_over_limit_nets {} {
   set nets {}
   sta::redirect_string_begin
@@ -76,7 +81,9 @@ proc eco_fix_detours {nets round} {
         incr resized
       }
     } else {
-      lassign [$inst getLocation] x y
+      set box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       insert_buffer -buffer_cell sg13g2_buf_8 -net $name -buffer_name eco_detour_${round}_$buffered \
         -net_name eco_detour_net_${round}_$buffered \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
@@ -93,7 +100,33 @@ proc eco_fix_detours {nets round} {
 set detour_margin 1.15
 eco_read_corners 5_3_fix_margin $detour_margin
 eco_fix_detours [eco_over_limit_nets] 0
+
+# SRAM outputs have a 64 fF limit and nets of 200 um to their first
+# buffer, which the routing below can lengthen past it. They are judged
+# with 60% more capacitance, and a net over that gets a buffer at its
+# output pin.
+set sram_margin 1.6
+eco_read_corners 5_3_fix_sram $sram_margin
+set sram_nets {}
+foreach name [eco_over_limit_nets] {
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==output"] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend sram_nets $name
+    }
+  }
+}
+eco_fix_detours $sram_nets sram
 eco_read_corners 5_3_fix_before
+
+#--------------------------------------------------------------
+# Clock skew trim
+#--------------------------------------------------------------
+# The tree is balanced with placement parasitics, and routing moves
+# arrivals by up to 0.3 ns. The trim works on the extracted arrivals at
+# slow, toward a window 0.1 ns inside the skew limit, so that the
+# routing of its own change still fits.
+set skew_width_ns 0.5
+skew_trim clk $skew_width_ns $balance_step_ns
 
 #--------------------------------------------------------------
 # Reset recovery
@@ -137,15 +170,25 @@ global_route -end_incremental
 puts "eco: $unrouted nets with new global routes"
 eco_route_all 5_3_fix
 
-# A net that the routing still took over a limit gets one more round.
+# A net that the routing still took over a limit, or clock sinks that
+# it moved out of the window, get one more round.
 eco_read_corners 5_3_fix
 set late [eco_over_limit_nets]
-if {[llength $late]} {
+set arrivals [dict values [skew_arrivals clk]]
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "eco: clock skew %.3f ns after routing" $spread]
+if {[llength $late] || $spread > $skew_width_ns} {
   remove_fillers
   global_route -start_incremental
   set before [eco_cells]
   set nets_before [eco_nets]
   eco_fix_detours $late 1
+  if {$spread > $skew_width_ns && [skew_trim clk $skew_width_ns $balance_step_ns]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
+    repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
+    set_case_analysis 0 [get_ports scan_en]
+  }
   detailed_placement
   set unrouted [eco_unroute_changed $before $nets_before]
   global_route -end_incremental
@@ -156,3 +199,42 @@ if {[llength $late]} {
 flow_report_timing 5_3_fix extracted
 flow_report_register_hold 5_3_fix
 flow_report_clock 5_3_fix {slow fast}
+skew_report after [skew_arrivals clk]
+
+# SRAM outputs
+set worst 0.0
+set worst_pin ""
+set outputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([\d.]+)(-([\d.]+))?} $text -> low -> high]} {
+      error "no capacitance for $pin in: $text"
+    }
+    set total [expr {$high eq "" ? $low : $high}]
+    incr outputs
+    if {$total > $worst} {
+      set worst $total
+      set worst_pin $pin
+    }
+  }
+}
+set over 0
+foreach name [eco_over_limit_nets] {
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==output"] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      incr over
+    }
+  }
+}
+puts [format "eco: %d SRAM output pins, largest load %.1f fF at %s, %d SRAM nets over a limit" \
+  $outputs [expr {$worst * 1000}] $worst_pin $over]
