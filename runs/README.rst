@@ -42,6 +42,7 @@ Area is the standard-cell area, buffers and ties included.
    clock_fall_tap, second  eco        -0.335    -1.083     0.082      0         0    --
    clock_fall_tap, fix     eco        0.103     0.000      0.087      0         0    --
    signoff_full4           sign-off   0.103     0.000      0.087      0         0    1,187,222
+   clock_trim, fix         eco        0.126     0.000      0.099      0         0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
