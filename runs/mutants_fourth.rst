@@ -100,12 +100,17 @@ below.
                must come later than the load of the read word, at least 67
                core cycles after the request, which no allowed clear order
                reaches. Reads in scan capture are not specified.
-   13          The reset synchronizer passes its reset straight through, so
-               each domain leaves reset two clock edges early. No specified
-               outcome depends on that edge. The first SPI frame waits 80 ns,
-               no frame is taken before RUN is written after rst_n, a frame
-               within 1 us of a soft reset release may go either way, and
-               sort_clk has no specified phase after reset.
+   13          The register-domain reset synchronizer (reg_rst_n) passes its
+               reset straight through, so the registers and the SPI side leave
+               reset two clk edges early. No specified outcome depends on that
+               edge. The first SPI frame waits 80 ns, no frame is taken before
+               RUN is written after rst_n, and a frame within 1 us of a soft
+               reset release may go either way. The interface specification
+               now counts the release of rst_n in clk and det_clk edges, and
+               reset_pin checks the sort_clk phase and frames on det_clk edges
+               2 and 3 after a timed release. A scratch copy of the RTL with
+               this bypass still passed reset_pin, and one with the same bypass
+               of the core synchronizer failed it on the sort_clk phase.
    17, 108     The read enable of a matrix or gate memory stays on during host
                writes, so the write data passes into the wrapper's read
                register. Every user of that register reads the memory first.
