@@ -35,12 +35,16 @@ set strong [[ord::get_db] findMaster sg13g2_buf_8]
 # other driver gets a strong buffer at its output pin. Pads drive the
 # board. An SRAM output's buffer stood at the macro's origin in an
 # earlier version, so its new net crossed the macro (125 fF on a 64 fF
-# pin).
+# pin). Nets are judged with scan_en free, as the shift mode has it,
+# since the functional case analysis hides the scan_en tree (341 fF on a
+# 300 fF pin at sign-off).
 proc eco_over_limit_nets {} {
   set nets {}
+  unset_case_analysis [get_ports scan_en]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits
   set report [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports scan_en]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
