@@ -5,9 +5,12 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and each finding was shown with a concrete failing case and fixed in the plan.
 Findings C1 to C5 come from a second review of the plan made after the
-interface specification was written. Finding L1 comes from the first full
-sign-off run of the layout and changed the floorplan. The findings are listed below with the
-test or run that covers each one.
+interface specification was written. Findings L1 and L2 come from the first
+full sign-off runs of the layout, and L1 changed the floorplan. Findings S1
+to S4 come from the closing sign-off run signoff_full4. The findings are
+listed below with the test or run that covers each one. Status figures are
+from the release run signoff_release (commit 44a29cf) unless another run is
+named.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -30,8 +33,8 @@ test or run that covers each one.
        stopped.
      - +test=workload, with a different cofactor for each output and
        event_cycles at most 448
-     - passes: event_cycles 448 (signoff bench, commit 01e39bc); no assertion on
-       double memory requests, the request multiplexer selects one source
+     - passes: event_cycles 448 (signoff_release bench, 44a29cf); no assertion
+       on double memory requests, the request multiplexer selects one source
    * - R2 Queued events miss the 750-cycle bound
      - Two frames back to back, with last beats 154 cycles apart. The second
        waits for the lanes and reaches the pins about 985 cycles after its
@@ -42,8 +45,8 @@ test or run that covers each one.
        order with the abort bit and no region bits, and counted.
      - +test=spacing (156, 300, 385 to 392 and 450 cycles and a five-frame
        burst), +test=workload (sort_latency_cycles)
-     - passes: sort_latency_cycles 736, spacing outcomes as specified (signoff
-       bench, 01e39bc)
+     - passes: sort_latency_cycles 737, spacing outcomes as specified
+       (signoff_release bench, 44a29cf)
    * - R3 A child gate reads its parent's result of the previous event
      - Gate 2k + 1 with parent 2k. Both finish in the same cycle and the
        parent's new result is stored at its end, so an event outside gate 0
@@ -54,7 +57,7 @@ test or run that covers each one.
        gate 2k + 1.
      - +test=parent (k = 0, 15 and 31, the parent's outcome alternating from
        event to event)
-     - passes (signoff bench, 01e39bc)
+     - passes (signoff_release bench, 44a29cf)
    * - R4 Gate headers cost a memory read
      - A vertex fills a 32-bit word, so a header needs a word of its own and a
        gate nine reads. An engine then takes 32 x 9 = 288 cycles, and the
@@ -64,7 +67,7 @@ test or run that covers each one.
        vertices, so an engine takes 256 cycles.
      - +test=workload (all 64 gates enabled, sort_latency_cycles)
      - passes: 262 cycles from the last parameter to the last gate in the unit
-       run of the datapath, latency 736
+       run of the datapath, latency 737 (signoff_release bench, 44a29cf)
    * - R5 Seven or eight lanes need an eleventh SRAM
      - A matrix word holds two coefficients, so 7 or 8 lanes need four matrix
        memories. The south strip then needs 260 + 4 x 416.64 + 3 x 40 =
@@ -76,7 +79,8 @@ test or run that covers each one.
        lanes and ten SRAMs.
      - synthesis run, floorplan check (macro count, strip extent,
        utilization)
-     - done: run synth_first at LANES = 6, floorplan check 73 items pass
+     - done: run synth_first at LANES = 6; ten SRAMs in the final database
+       and the floorplan check passes (check_final on signoff_release)
    * - R6 The first SPI frame after a reset is lost
      - rst_n is released while spi_sclk is idle. A synchronized release in the
        spi_sclk domain needs two clock edges, which are the first two bits of
@@ -89,7 +93,7 @@ test or run that covers each one.
        reset has released and a frame starts.
      - +test=reset_pin, +test=reset_soft (a register written in the first frame after each reset
        and read back, and the first detector frame after each reset)
-     - passes (signoff bench, 01e39bc)
+     - passes (signoff_release bench, 44a29cf)
    * - R7 spi_miso launched on the falling edge misses timing
      - In mode 0 the host samples 40 ns after the falling edge. With the
        35 ns output delay, 5 ns remain for about 5.7 ns of input pad, clock
@@ -99,7 +103,9 @@ test or run that covers each one.
        before the host samples it, which leaves 45 ns.
      - func setup at slow (spi_miso against 35 ns), +test=workload (SPI
        reads sampled on the rising edge)
-     - placed: SPI paths +0.95 ns at slow; final sign-off timing still open
+     - passes: spi_miso +37.823 ns at slow in func, every mode's setup
+       +0.126 ns or more (signoff_release slack, 44a29cf); SPI reads
+       in +test=workload pass (signoff_release bench)
    * - R8 An early clock tap for the SRAMs breaks the skew limit
      - An SRAM clock pin fed from its quadrant tap arrives about 0.7 ns before
        the flops (2.45 against 3.15 ns), over the 0.6 ns skew limit by itself,
@@ -109,10 +115,10 @@ test or run that covers each one.
        tap the read path keeps about 0.75 ns at the slow corner.
      - clock skew script (SRAM clock pins included), func setup at slow
        (SRAM read and input paths)
-     - open: the clock check reads 0.860 ns skew at slow on the final
-       layout with sign-off's parasitics (run signoff_full3), earliest at
-       the event buffer SRAM's BIST clock pin; the SRAM read and input
-       paths meet setup at +0.099 ns
+     - passes: skew 0.454 ns at slow and 0.519 ns at fast with the SRAM
+       clock and BIST clock pins included (check_clock on signoff_release),
+       earliest hist3's BIST clock pin at 2.751 ns; every mode meets setup
+       at +0.126 ns (signoff_release slack)
    * - R9 Malformed and cut-off frames are undefined
      - A frame of fewer or more than 64 words, a frame cut off by a stopped
        det_clk, or a receiver reset in mid-frame leaves the word pointers off
@@ -124,7 +130,7 @@ test or run that covers each one.
        in FRAME_ERRORS. A stopped det_clk leaves the frame open, and a reset
        in mid-frame flushes the buffer (section 8).
      - +test=limits, +test=reset_pin, +test=reset_soft (receiver reset in mid-frame)
-     - passes (signoff bench, 01e39bc)
+     - passes (signoff_release bench, 44a29cf)
    * - C1 The 59-cycle start rule aborts every second event at the rated
        interval
      - At a 448-cycle interval the lanes become free about 90 cycles after
@@ -138,7 +144,7 @@ test or run that covers each one.
        section 6.4).
      - +test=workload (no abort in a stretch at exactly 448 cycles),
        +test=spacing (outcomes at 386 and 391 cycles)
-     - passes (signoff bench, 01e39bc)
+     - passes (signoff_release bench, 44a29cf)
    * - C2 A receiver reset alone corrupts the event being read
      - DET_RST clears the write side while the lanes still read an event. A
        new frame then overwrites words that the lanes have yet to read, and
@@ -149,7 +155,7 @@ test or run that covers each one.
        lanes stop reading (interface specification, section 8).
      - +test=reset_pin, +test=reset_soft (DET_RST while the lanes read an event, and a frame in
        the first cycle after the release)
-     - passes (signoff bench, 01e39bc)
+     - passes (signoff_release bench, 44a29cf)
    * - C3 rst_n in the middle of an SPI frame restarts the frame count
      - rst_n pulses while spi_cs_n stays low and spi_sclk keeps clocking. The
        frame logic leaves reset at the release and decodes the rest of the
@@ -164,7 +170,7 @@ test or run that covers each one.
      - +test=reset_frame (a 100 ns rst_n pulse released before every clock
        of a three-word burst write, a write and a read, with commands
        embedded in the data), +test=reset_pin
-     - passes (signoff bench, run mutants_fourth)
+     - passes (signoff_release bench, 44a29cf)
    * - C4 A host write to a gate memory while the engines read it
      - The host clears RUN as an event's last beat arrives and writes a gate
        memory in the next frame. The write lands while the engines still
@@ -176,7 +182,7 @@ test or run that covers each one.
      - +test=limits (the write lands 126 cycles before the sort word, on the
        gate that the engine reads last; refused with MEM_ERR, region bits
        as expected, and taken once RUNNING has fallen)
-     - passes (signoff bench, run mutants_fourth)
+     - passes (signoff_release bench, 44a29cf)
    * - C5 Scan capture is timed in no mode
      - Test mode merges the det_clk, spi_sclk and clk flops on one clock,
        but only scan shift was constrained, with scan_en at 1. Capture
@@ -188,8 +194,9 @@ test or run that covers each one.
        capture paths are checked at 25 MHz with the tester timing.
      - +test=testmode (an SPI write shifted in on clk in capture and read
        back), shift-mode setup and hold at slow and fast
-     - capture test passes (signoff bench, run mutants_fourth); capture
-       timing not yet shown by a sign-off timing run
+     - passes: capture test (signoff_release bench); shift mode with
+       scan_en free +0.892 ns setup at slow and +0.079 ns hold at
+       fast (signoff_release slack, 44a29cf)
    * - L1 The shared histogram channel cannot hold four pipelines
      - Two SRAM rows facing a 100 um channel leave 80 um of rows for four
        banks of about 23,500 um2 each. Placement put about half of each bank
@@ -202,8 +209,81 @@ test or run that covers each one.
        crosses an SRAM row.
      - Floorplan target script (orientation, histogram channel) and the
        routed run that follows
-     - passes: every bank placed whole beside its SRAM, and sign-off setup
-       at slow -0.376 ns against -4.99 ns (run signoff_full2, c8badd0);
-       the read paths into u_regs that still missed were closed by the
-       repair stages, +0.099 ns at slow in the flow's corner-scaled
-       extraction (run eco_two_rounds)
+     - passes: every bank placed whole beside its SRAM (check_final on
+       signoff_release), routing with 0 overflow, and sign-off setup at
+       slow +0.126 ns in every mode (signoff_release slack, 44a29cf),
+       against -4.99 ns in signoff_full1
+   * - L2 The falling-edge divider and the BIST clock pins set insertion and
+       skew
+     - The clk pad's falling output is about 1 ns slower than its rising
+       one, so the sort_clk divider flop read 3.586 ns of insertion, and the
+       event buffer SRAM's BIST clock pin arrived earliest, for 0.860 ns of
+       skew at slow (run signoff_full3).
+     - Medium
+     - The divider flop and its clock inverter get a tap of their own, and
+       the BIST clock pins are balanced with the flops (runs clock_fall_tap
+       and clock_trim).
+     - check_clock on the final database with sign-off's slow parasitics
+     - passes: insertion 3.205 ns at slow, latest hist0's clock pin
+       (check_clock on signoff_release), skew as in R8
+   * - S1 Routing moves clock arrivals after the tree is balanced
+     - The tree and the repair rounds balance on placement arrivals, and
+       routing moves them by up to 0.3 ns: hist3's BIST clock pin at
+       2.747 ns against hist0's clock pin at 3.455 ns, 0.707 ns of skew at
+       slow against 0.6 ns.
+     - Medium
+     - A skew trim in the last-fix stage reads every clk sink's arrival from
+       the extracted slow parasitics, takes balance buffers out above a
+       0.5 ns window and adds delay steps below it, without moving the
+       latest sink later, and runs again after its own routing (run
+       clock_trim).
+     - check_clock on the final database with sign-off's slow parasitics;
+       setup and hold in every mode (slack)
+     - passes: skew 0.444 ns after the trim on the stage's own extraction and
+       0.454 ns at slow on sign-off's parasitics, 0.519 ns at fast;
+       insertion 3.205 ns; setup +0.126 ns and hold +0.079 ns in every
+       mode and corner (signoff_release)
+   * - S2 Output pads judged at a load chosen under the pad's limit
+     - The outputs other than the sort bus were given 2.5 pF, just under the
+       30 mA pad's 2.63 pF Liberty limit, and then missed the pad's 1.2 ns
+       slew limit (1.538 ns), and no table gave the board each output's
+       edge at the pin.
+     - Medium
+     - Every output is specified at 10 pF from the board side (receiver and
+       trace, interface specification), each output pad's outside pin is
+       listed as a board load inside its delay tables, and the integration
+       datasheet tables each output's delay and edges at slow and fast
+       (section 5.3).
+     - electrical check, output edges table (make handoff-doc)
+     - passes: 27 output pad pins judged at 10 pF inside their tables, none
+       over (signoff_release electrical); edges tabled in the integration
+       datasheet, section 5.3, from that run
+   * - S3 SRAM outputs over their load limit after the last fixes
+     - Two event buffer SRAM outputs drove 125.1 fF against 64 fF. The
+       last-fix stage had placed their buffers at the macro's origin, so
+       the new net crossed the macro, and the flow's timer reads no
+       parasitics on a module net split by an inserted buffer.
+     - Medium
+     - SRAM outputs are judged at 1.6 times the slow capacitance and
+       buffered at the output pin, and the stage reports every one of the
+       480 SRAM output pins (run clock_trim).
+     - electrical check; the last-fix stage's report of the SRAM outputs
+     - passes: no SRAM output over its limit at sign-off; largest of the
+       480 pins 42.1 fF against 64 fF in the stage's report
+       (signoff_release)
+   * - S4 The first detector frame after rst_n has no edge count
+     - The interface specification gave no det_clk edge, counted from
+       rst_n rising, from which a frame is taken, so the first allowed frame
+       could not be tested exactly, and a bypass of the reset synchronizer
+       (mutant 13) survived.
+     - Medium
+     - The release of rst_n is counted in clk and det_clk edges (interface
+       specification, section 8). After a timed release reset_pin checks the
+       sort_clk phase and sends frames that start on det_clk edges 2 and 3,
+       both ignored because rst_n clears RUN, then a frame once stat_run
+       is high.
+     - +test=reset_pin (timed release, sort_clk phase, frames on det_clk
+       edges 2 and 3)
+     - reset_pin passes (signoff_release bench); mutant 13, the bypass of
+       the register-domain synchronizer, still survives because every frame
+       after rst_n is ignored until stat_run rises (runs/mutants_fourth)

@@ -15,8 +15,9 @@ datasheet gives what the board and package need: the die and pads, the
 electrical and timing conditions at the pins, the supply current and its IR
 drop, and the views handed over.
 
-Figures that were measured name the run that made them. Run signoff_full4 is
-the full sign-off of the database built from the sources of commit 4ccb948.
+Figures that were measured name the run that made them. Run signoff_release
+is the full sign-off of release 1.0, the database built in a fresh clone from
+the sources of commit 44a29cf.
 
 2 Die and pad ring
 ==================
@@ -49,7 +50,7 @@ along the edge. The pitch of the pad centres along each edge is listed below.
 
 .. begin pad_ring
 
-.. table:: Pad ring (from the final database of run signoff_full4)
+.. table:: Pad ring (from the final database of run signoff_release)
 
    =====  ====  ==============  ==============
    Edge   Pads  Pitch min (um)  Pitch max (um)
@@ -77,7 +78,7 @@ not be edited by hand.
 
 .. begin pads
 
-.. table:: Pad order (from the final database of run signoff_full4)
+.. table:: Pad order (from the final database of run signoff_release)
 
    =====  ===  ===============  ====================  ===================  ==============  ===========  =====
    Edge   Pos  Pad centre (um)  Bond pad centre (um)  Pad cell             Signal          Direction    Drive
@@ -291,44 +292,44 @@ detector registers starts inside the chip.
 
 .. begin pin_timing
 
-.. table:: Worst slack at the pins (run signoff_full4)
+.. table:: Worst slack at the pins (run signoff_release)
 
    =====  ===============  ===============  ===============  ==============  ==============
    Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
    =====  ===============  ===============  ===============  ==============  ==============
-   func   det_data[15:0]   +2.001           +3.624           +0.830          +0.131
-   func   det_frame        +3.483           +4.102           +0.538          +0.497
-   func   sort_data[15:0]  +4.914           +5.082           +1.906          +2.652
-   func   sort_valid       +5.166           +5.171           +1.919          +2.651
-   func   spi_cs_n         +2.196           +3.384           +40.773         +40.619
-   func   spi_mosi         +2.695           +3.546           +38.991         +39.507
-   func   spi_miso         +38.782          +42.242          +5.252          +1.940
-   func   stat_*           +17.043          +21.620          --              --
-   func   rst_n            +6.181           +7.009           --              --
-   func   scan_out[3:0]    +16.698          +21.538          --              --
-   bist   det_data[15:0]   +2.001           +3.624           +0.830          +0.131
-   bist   det_frame        +3.483           +4.102           +0.538          +0.497
-   bist   sort_data[15:0]  +4.914           +5.082           +1.906          +2.652
-   bist   sort_valid       +5.166           +5.171           +1.919          +2.651
-   bist   spi_cs_n         +2.196           +3.384           +40.773         +40.619
-   bist   spi_mosi         +2.695           +3.546           +38.991         +39.507
-   bist   spi_miso         +38.782          +42.242          +5.252          +1.940
-   bist   stat_*           +17.043          +21.620          --              --
-   bist   rst_n            +6.181           +7.009           --              --
-   bist   scan_out[3:0]    +16.698          +21.538          --              --
-   shift  det_data[15:0]   +3.088           +4.183           --              --
-   shift  det_frame        +24.525          +24.317          +3.334          +4.206
-   shift  sort_clk         +5.512           +10.435          +27.503         +23.324
-   shift  sort_data[15:0]  +26.475          +31.143          +6.847          +2.742
-   shift  sort_valid       +26.727          +31.232          +6.860          +2.742
-   shift  spi_cs_n         +25.553          +24.732          +2.519          +3.868
-   shift  spi_mosi         +24.050          +24.170          +2.494          +3.817
-   shift  spi_miso         +27.285          +31.552          +6.606          +2.565
-   shift  stat_*           +26.793          +31.370          +6.288          +2.478
-   shift  rst_n            +12.547          +17.027          --              --
-   shift  scan_en          +0.770           +3.486           +4.318          +4.369
-   shift  scan_in[3:0]     +5.431           +5.067           +2.554          +3.850
-   shift  scan_out[3:0]    +26.448          +31.288          +6.469          +2.520
+   func   det_data[15:0]   +2.042           +3.639           +0.764          +0.109
+   func   det_frame        +3.498           +4.107           +0.522          +0.492
+   func   sort_data[15:0]  +4.943           +5.095           +1.871          +2.640
+   func   sort_valid       +5.197           +5.184           +1.885          +2.637
+   func   spi_cs_n         +2.197           +3.385           +40.760         +40.613
+   func   spi_mosi         +2.702           +3.548           +38.984         +39.506
+   func   spi_miso         +37.823          +41.775          +5.939          +2.265
+   func   stat_*           +15.913          +21.098          --              --
+   func   rst_n            +6.153           +6.995           --              --
+   func   scan_out[3:0]    +15.722          +21.064          --              --
+   bist   det_data[15:0]   +2.042           +3.639           +0.764          +0.109
+   bist   det_frame        +3.498           +4.107           +0.522          +0.492
+   bist   sort_data[15:0]  +4.943           +5.095           +1.871          +2.640
+   bist   sort_valid       +5.197           +5.184           +1.885          +2.637
+   bist   spi_cs_n         +2.197           +3.385           +40.760         +40.613
+   bist   spi_mosi         +2.702           +3.548           +38.984         +39.506
+   bist   spi_miso         +37.823          +41.775          +5.939          +2.265
+   bist   stat_*           +15.913          +21.098          --              --
+   bist   rst_n            +6.153           +6.995           --              --
+   bist   scan_out[3:0]    +15.722          +21.064          --              --
+   shift  det_data[15:0]   +3.133           +4.210           --              --
+   shift  det_frame        +24.544          +24.325          +3.313          +4.198
+   shift  sort_clk         +5.480           +10.426          +27.516         +23.328
+   shift  sort_data[15:0]  +26.475          +31.148          +6.845          +2.739
+   shift  sort_valid       +26.729          +31.237          +6.859          +2.737
+   shift  spi_cs_n         +25.555          +24.733          +2.518          +3.867
+   shift  spi_mosi         +24.059          +24.175          +2.485          +3.813
+   shift  spi_miso         +26.324          +31.082          +7.295          +2.891
+   shift  stat_*           +25.663          +30.848          +7.008          +2.822
+   shift  rst_n            +12.576          +17.023          --              --
+   shift  scan_en          +0.892           +3.526           +4.372          +4.391
+   shift  scan_in[3:0]     +5.402           +5.054           +2.556          +3.851
+   shift  scan_out[3:0]    +25.472          +30.814          +7.169          +2.850
    =====  ===============  ===============  ===============  ==============  ==============
 
 .. end pin_timing
@@ -363,30 +364,30 @@ input slew lies outside the pad's tables.
 
 .. begin output_edges
 
-.. table:: Output edges at the pin (run signoff_full4)
+.. table:: Output edges at the pin (run signoff_release)
 
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
    Pins             Corner  Load (pF)  Slew at c2p (ns)  Delay rising (ns)  Delay falling (ns)  Rise time (ns)  Fall time (ns)
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
-   sort_clk         slow    10.0       1.095 to 1.334    4.717              3.988               2.439           2.546
+   sort_clk         slow    10.0       1.119 to 1.364    4.733              3.990               2.439           2.546
    sort_valid       slow    10.0       0.374 to 0.444    4.263              3.926               2.439           2.545
-   sort_data[15:0]  slow    10.0       0.108 to 0.727    4.114 to 4.404     3.907 to 3.948      2.439           2.545
-   spi_miso         slow    10.0       0.183 to 0.198    4.147              3.908               2.439           2.544
-   stat_*           slow    10.0       0.225 to 0.306    4.169 to 4.196     3.917               2.439           2.545
-   scan_out[3:0]    slow    10.0       0.213 to 1.377    4.161 to 4.740     3.911 to 3.992      2.439           2.547
-   sort_clk         fast    10.0       0.392 to 0.474    1.983              1.480               1.181           1.220
+   sort_data[15:0]  slow    10.0       0.108 to 0.730    4.114 to 4.405     3.907 to 3.948      2.439           2.545
+   spi_miso         slow    10.0       0.181 to 0.196    4.145              3.908               2.439           2.544
+   stat_*           slow    10.0       0.231 to 0.315    4.172 to 4.200     3.918               2.439           2.545
+   scan_out[3:0]    slow    10.0       0.214 to 1.373    4.161 to 4.738     3.911 to 3.991      2.439           2.546
+   sort_clk         fast    10.0       0.400 to 0.484    1.987              1.480               1.181           1.220
    sort_valid       fast    10.0       0.142 to 0.165    1.856              1.461               1.181           1.220
-   sort_data[15:0]  fast    10.0       0.066 to 0.266    1.819 to 1.898     1.451 to 1.469      1.181           1.219
-   spi_miso         fast    10.0       0.098             1.830              1.456               1.181           1.220
-   stat_*           fast    10.0       0.116 to 0.184    1.838 to 1.864     1.458               1.181           1.220
-   scan_out[3:0]    fast    10.0       0.116 to 0.479    1.837 to 1.985     1.458 to 1.480      1.181           1.220
+   sort_data[15:0]  fast    10.0       0.066 to 0.267    1.819 to 1.898     1.451 to 1.469      1.181           1.219
+   spi_miso         fast    10.0       0.096             1.829              1.456               1.181           1.220
+   stat_*           fast    10.0       0.118 to 0.196    1.838 to 1.868     1.458               1.181           1.220
+   scan_out[3:0]    fast    10.0       0.116 to 0.477    1.837 to 1.984     1.458 to 1.480      1.181           1.220
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
 
 .. end output_edges
 
-Run signoff_full4 itself timed spi_miso, stat_* and scan_out[3:0] into
-2.5 pF. The table applies the 10 pF of the present constraints to that run's
-database and parasitics.
+Run signoff_release timed every output into the 10 pF of the table, and its
+electrical check held each output pad's board load to the pad's table range
+without judging the slew against the pad's Liberty limit.
 
 6 Power, IR drop and current density
 ====================================
@@ -400,34 +401,34 @@ cycles, random detector data, all 64 gates enabled and every histogram
 counting. Sign-off takes the switching activity of the gate-level simulation
 of that run over the window that the [power] table of the sign-off
 configuration names, from the run's workload start to its workload end
-(5,336,400 to 5,520,300 ns in run signoff_full4, 183.9 us or about 49
+(5,336,406 to 5,520,329 ns in run signoff_release, 183.9 us or about 49
 events), and computes the power at the typical corner. The power it gave is
 listed below by group.
 
 .. begin power
 
-.. table:: Workload power (run signoff_full4)
+.. table:: Workload power (run signoff_release)
 
    =========================  ==========  ======
    Group                      Power (mW)  Share
    =========================  ==========  ======
-   Clock network              24.8        27.7%
-   Registers                  16.4        18.3%
-   Combinational logic        14.1        15.8%
-   SRAMs                      15.0        16.7%
-   Pads                       19.3        21.5%
-   Total                      89.6        100.0%
-   of which internal          61.0        68.1%
-   of which switching         28.6        31.9%
+   Clock network              24.8        25.6%
+   Registers                  16.4        16.9%
+   Combinational logic        14.2        14.7%
+   SRAMs                      14.9        15.4%
+   Pads                       26.6        27.4%
+   Total                      97.0        100.0%
+   of which internal          59.7        61.5%
+   of which switching         37.3        38.4%
    of which leakage           0.019       0.02%
-   Core supply (IR analysis)  70.3        78.4%
+   Core supply (IR analysis)  70.3        72.5%
    =========================  ==========  ======
 
 .. end power
 
-Run signoff_full4 computed the pad power with 10 pF on the sort bus and
-2.5 pF on the other outputs. Every output now drives 10 pF, so the pad power
-of spi_miso, stat_* and scan_out[3:0] is understated in that run. The IR
+Run signoff_release computed the pad power with 10 pF on every output,
+against 2.5 pF on the outputs other than the sort bus in the runs before it,
+so the pad power rose from 19.3 to 26.6 mW. The IR
 analysis takes the core supply alone, since the pads' own current does not
 flow through the core grid.
 
@@ -444,14 +445,14 @@ generated from sign-off's IR results by scripts/handoff/ir_report.py.
 
 .. begin ir_drop
 
-.. table:: Static IR drop per rail (run signoff_full4)
+.. table:: Static IR drop per rail (run signoff_release)
 
-   ====  ==================  ===================  =====  ============================================  =============
-   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                                Location (um)
-   ====  ==================  ===================  =====  ============================================  =============
-   VDD   5.65 (0.47%)        7.06 (0.59%)         2%     u_core/u_reg_reset_sync/stage_q[1]$_DFF_PN0_  957.2, 585.4
-   VSS   4.88 (0.41%)        6.11 (0.51%)         2%     u_core/fanout12399                            672.4, 582.3
-   ====  ==================  ===================  =====  ============================================  =============
+   ====  ==================  ===================  =====  ====================================  =============
+   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                        Location (um)
+   ====  ==================  ===================  =====  ====================================  =============
+   VDD   5.65 (0.47%)        7.07 (0.59%)         2%     u_core/fanout12420                    952.3, 586.1
+   VSS   4.89 (0.41%)        6.11 (0.51%)         2%     u_core/u_path/u_unmix/u_lane3/_5167_  666.5, 582.4
+   ====  ==================  ===================  =====  ====================================  =============
 
 .. end ir_drop
 
@@ -461,9 +462,9 @@ scale for both rails.
 
 .. image:: sdu_chip_ir_drop.png
    :width: 100%
-   :alt: Static IR drop of VDD and VSS over the die, run signoff_full4
+   :alt: Static IR drop of VDD and VSS over the die, run signoff_release
 
-In run signoff_full4 the drop is largest in the lane band just above the
+In run signoff_release the drop is largest in the lane band just above the
 matrix SRAMs of the south strip, west of the south supply pads.
 
 6.3 Current density
@@ -480,36 +481,36 @@ for the verdict alone) from sign-off's IR results and the final database.
 
 .. begin current
 
-.. table:: Current density at 1.25 x the workload power, run signoff_full4
+.. table:: Current density at 1.25 x the workload power, run signoff_release
 
    ====================  ========  ==============  =======================================================
    Class                 Segments  Share of limit  Worst element
    ====================  ========  ==============  =======================================================
-   Metal1 rails          678540    35.2%           VDD Metal1 (344.55, 948.78) 0.155 mA over 0.44 um
-   pad u_pad_vdd_west0   36        11.4%           VDD Metal4 (287.90, 1152.50) 3.598 mA over 15.80 um
+   Metal1 rails          679166    35.2%           VDD Metal1 (344.55, 948.78) 0.155 mA over 0.44 um
+   pad u_pad_vdd_west0   36        11.4%           VDD Metal4 (287.90, 1152.50) 3.596 mA over 15.80 um
    pad u_pad_vdd_east0   35        9.0%            VDD Metal4 (2404.10, 1152.50) 2.831 mA over 15.80 um
    pad u_pad_vss_west0   253       7.8%            VSS TopMetal1 (309.00, 1498.00) 21.100 mA over 18.00 um
-   Metal5 straps         12438     7.7%            VDD Metal5 (1947.13, 535.38) 0.615 mA over 4.00 um
+   Metal5 straps         12438     7.7%            VDD Metal5 (1947.13, 535.38) 0.614 mA over 4.00 um
    Metal4 straps         7548      7.1%            VSS Metal4 (417.90, 1503.10) 0.627 mA over 4.42 um
-   Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.963 mA over 15.80 um
-   Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.235 mA over 18.00 um
-   Metal5 I/O ring       426       6.2%            VSS Metal5 (2383.00, 990.00) 2.235 mA over 18.00 um
-   TopMetal2 straps      8291      5.0%            VDD TopMetal2 (341.88, 1421.28) 6.457 mA over 8.00 um
-   Via1 vias             11937     4.7%            VSS Via1 (854.07, 1723.68) 0.019 mA a cut, 10 cuts
-   Via2 vias             13112     4.7%            VSS Via2 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
-   Via3 vias             13112     4.7%            VSS Via3 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
-   Via4 vias             28762     4.7%            VSS Via4 (854.28, 1723.68) 0.019 mA a cut, 10 cuts
+   Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.964 mA over 15.80 um
+   Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.236 mA over 18.00 um
+   Metal5 I/O ring       426       6.2%            VSS Metal5 (2383.00, 990.00) 2.236 mA over 18.00 um
+   TopMetal2 straps      8291      5.0%            VDD TopMetal2 (341.88, 1421.28) 6.463 mA over 8.00 um
    pad u_pad_vss_east0   27        4.6%            VSS Metal4 (2381.90, 1498.00) 1.460 mA over 15.80 um
-   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.126 mA over 3.33 um
-   TopMetal1 ring        683       3.9%            VDD TopMetal1 (341.88, 1197.42) 5.776 mA over 10.00 um
-   TopVia1 vias          13965     3.3%            VSS TopVia1 (854.28, 1723.68) 0.047 mA a cut, 4 cuts
+   Via1 vias             11937     4.6%            VSS Via1 (854.07, 1723.68) 0.018 mA a cut, 10 cuts
+   Via2 vias             13112     4.6%            VSS Via2 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
+   Via3 vias             13112     4.6%            VSS Via3 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
+   Via4 vias             28762     4.6%            VSS Via4 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
+   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.127 mA over 3.33 um
+   TopMetal1 ring        683       3.9%            VDD TopMetal1 (341.88, 1197.42) 5.779 mA over 10.00 um
+   TopVia1 vias          13965     3.3%            VSS TopVia1 (854.28, 1723.68) 0.046 mA a cut, 4 cuts
    TopMetal1 I/O ring    862       3.2%            VSS TopMetal1 (2383.00, 1599.00) 8.731 mA over 18.00 um
    TopMetal1 straps      12053     2.8%            VSS TopMetal1 (369.18, 1485.42) 1.684 mA over 4.00 um
    Metal2 straps         1860      2.6%            VDD Metal2 (339.62, 948.78) 0.015 mA over 0.29 um
    pad u_pad_vss_south0  28        2.5%            VSS Metal4 (1835.00, 310.10) 0.802 mA over 15.80 um
    pad u_pad_vdd_north0  28        2.5%            VDD Metal4 (431.00, 2404.10) 0.798 mA over 15.80 um
-   TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.246 mA a cut, 5 cuts
-   TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.343 mA over 10.00 um
+   TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.245 mA a cut, 5 cuts
+   TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.344 mA over 10.00 um
    pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.573 mA over 15.80 um
    pad u_pad_vss_north0  23        1.6%            VSS Metal4 (624.00, 2381.90) 0.492 mA over 15.80 um
    pad u_pad_vdd_north1  28        1.3%            VDD Metal4 (1636.00, 2404.10) 0.409 mA over 15.80 um
@@ -536,12 +537,12 @@ and its pad connections, the TopMetal1 straps (blue) and TopMetal2 straps
 (yellow) over the core, the Metal5 straps (green) over the upright SRAM rows,
 and the TopMetal1 straps over the turned SRAMs of the west and east edges.
 Pad cells and SRAMs are drawn as outlines. The Metal1 rails are left out. The
-picture is generated from the final database of run signoff_full4 by
+picture is generated from the final database of run signoff_release by
 scripts/handoff/grid_def.tcl and flow/lib/picture.py (``make handoff-doc``).
 
 .. image:: sdu_chip_grid.png
    :width: 100%
-   :alt: Power grid of sdu_chip, final database of run signoff_full4
+   :alt: Power grid of sdu_chip, final database of run signoff_release
 
 7 Hand-off views
 ================
@@ -601,8 +602,8 @@ from its final database and sign-off folder:
 
 .. code-block:: text
 
-   make handoff HANDOFF_RUN=signoff_full4
-   make handoff-doc HANDOFF_RUN=signoff_full4
+   make handoff HANDOFF_RUN=signoff_release
+   make handoff-doc HANDOFF_RUN=signoff_release
 
 ``make handoff-doc`` rewrites the generated tables of this file and its two
 pictures. HANDOFF_PENDING fills the rows of the named pins with the name of
@@ -631,8 +632,8 @@ The following is not covered by the figures above.
   limit (section 5.3).
 * The timing models cover the functional mode only, without on-chip
   variation.
-* The chip is not signed off. Run signoff_full4 ended with SIGNOFF FAIL:
-  the crossing check lacked an entry for rst_n in the shift mode, which a
-  run of that check alone then passed, and the items open in the pending
-  list remain (mutants, electrical, routing top_layer). The skew of the
-  project's own clock check missed its target (README, section 4).
+* The chip is not signed off. Run signoff_release ended with SIGNOFF FAIL:
+  one buffer of the scan_en tree drives 341 fF against 300 fF at slow in
+  the shift mode (electrical), the rtl check failed in the full run and
+  passed when run alone on the same results, and the mutant draw and the
+  top_layer item stay open (README, section 4).

@@ -43,6 +43,7 @@ Area is the standard-cell area, buffers and ties included.
    clock_fall_tap, fix     eco        0.103     0.000      0.087      0         0    --
    signoff_full4           sign-off   0.103     0.000      0.087      0         0    1,187,222
    clock_trim, fix         eco        0.126     0.000      0.099      0         0    --
+   signoff_release         sign-off   0.126     0.000      0.079      0         0    1,188,120
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -89,3 +90,11 @@ sign-off does; the first eco row is sign-off's own timing of that round.
 Their area counts every placed cell but fill, pads and SRAMs. The
 signoff_full3 row is sign-off's own, with its cell area; its DRC column
 is the deck's (3 of 3 items pass).
+
+The signoff_release row is the release run of commit 44a29cf, every stage
+rebuilt in a fresh clone: sign-off's own setup and hold (worst mode and
+corner, hold in the shift mode at fast), its DRC column the deck's (3 of
+3 items pass) and its area sign-off's cell area. Its flow stages repeated
+those of signoff_full4 and clock_trim exactly. Sign-off read SIGNOFF
+FAIL with electrical (one scan_en buffer in the shift mode) and rtl
+failing (runs/signoff_release.rst).
