@@ -190,8 +190,25 @@ with the flow's own extraction and ran the stage's search for nets over
 a limit twice. With scan_en held at 0, as the stage had run it, it found
 only the 27 output pads (which it leaves to the board); with scan_en free
 it found u_core/net14088, the net of the electrical miss. The stage now
-makes that search with scan_en free. That change is committed after this
-run and has not yet been run through a rebuild.
+makes that search with scan_en free (commit 58e3a9a, after this run).
+
+The last-fix stage was then started again with that change on this run's
+repair-round database (5_2_eco.odb, 8 threads), and stopped unfinished in
+its second routing round, so neither finish nor sign-off ran on it. Its
+lines so far:
+
+.. code-block:: text
+
+   eco: 30 nets over the slew or capacitance limit, 15 buffers made stronger, 14 buffers added
+   timing: wns 0.173 tns 0.000 hold -2.328 (report build/sdu_chip/reports/5_3_fix_repair.timing.rpt)
+   eco: clock skew 0.541 ns after routing
+   eco: 0 nets over the slew or capacitance limit, 0 buffers made stronger, 0 buffers added
+   eco: clock trim took out 1 chain buffers and added 0
+
+Before routing it found 30 nets against 28 in the release run, and made
+15 buffers stronger against 13; after its first routing no net, scan_en
+tree included, was over a limit in the flow's view. Whether sign-off's
+shift mode then passes is for the next full run to show.
 
 4 Own checks
 ============
@@ -231,7 +248,8 @@ was not checked is listed below.
 
 * electrical: one scan_en buffer over the capacitance limit in the shift
   mode, with a pending row. The last-fix stage now judges nets with
-  scan_en free; a rebuild from that commit has not been run.
+  scan_en free; a partial rerun of that stage cleared the net in the
+  flow's view (section 3), and no full rebuild or sign-off has run on it.
 * rtl: fails in the full run and passes alone on the same results, as in
   run rtl_round_one; the cause inside the check is not known, and no
   pending row is written for it.
