@@ -2,6 +2,7 @@
 # check_clock.tcl  Clock insertion delay and skew by corner
 #==============================================================
 source flow/sdu_chip/setup.tcl
+source scripts/spef.tcl
 
 set insertion_limit_ns 3.5
 set skew_limit_ns      0.6
@@ -53,6 +54,18 @@ proc measure {corner} {
     read_liberty $lib
   }
   read_db $database
+  if {$spef ne ""} {
+    set file [expr {[file isdirectory $spef] ? "$spef/$corner_name($corner).spef" : $spef}]
+    if {![file exists $file]} {
+      fail "parasitics $file not found"
+    }
+    if {[catch {spef_divider $file} divider]} {
+      fail $divider
+    }
+    if {$divider ne "/"} {
+      spef_plain_names
+    }
+  }
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -64,13 +77,13 @@ proc measure {corner} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
   } else {
-    set file [expr {[file isdirectory $spef] ? "$spef/$corner_name($corner).spef" : $spef}]
-    if {![file exists $file]} {
-      fail "parasitics $file not found"
+    if {[catch {spef_read $file} annotation]} {
+      fail $annotation
     }
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-    read_spef $file
-    sta::set_path_divider /
+    set missing [spef_missing $annotation]
+    if {$missing} {
+      fail "$missing drivers of $file have no parasitics ($corner)"
+    }
     set parasitics $file
   }
   report_worst_slack -max > /dev/null

@@ -3,6 +3,7 @@
 #==============================================================
 source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
+source scripts/spef.tcl
 
 set corner   $::env(HANDOFF_CORNER)
 set database $::env(HANDOFF_DB)
@@ -34,14 +35,7 @@ foreach lib [concat $cell_lib($corner) $pad_lib($corner) $sram_libs($corner)] {
 }
 read_db $database
 
-# The clock tree builder escapes the slashes in names under a kept
-# module, and extraction writes them plain. The names are made plain
-# here, as for extraction, so that every net of the SPEF is found.
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
-  }
-}
+spef_plain_names
 
 #--------------------------------------------------------------
 # Constraints and parasitics
@@ -49,41 +43,11 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
 set ::clock_tree_built 1
 flow_read_sdc $sdc
 
-if {[catch {exec grep -m1 {^\*DIVIDER} $spef} divider]} {
-  error "$spef has no *DIVIDER line"
-}
-sta::set_path_divider [lindex $divider 1]
-read_spef $spef
-sta::set_path_divider /
-
-# Drivers without parasitics may only be ports and pads, which meet
-# their bond pads by overlap, and outputs that drive nothing.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
+set annotation [spef_read $spef]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "parasitic annotation of $spef not reported"
 }
-set block [ord::get_db_block]
-set missing 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name] || [$block findBTerm $name] ne "NULL"} {
-    continue
-  }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    puts "no parasitics: $name"
-    incr missing
-    continue
-  }
-  set net [$iterm getNet]
-  if {[[[$iterm getInst] getMaster] isPad] || $net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  puts "no parasitics: $name"
-  incr missing
-}
+set missing [spef_missing $annotation]
 if {$missing} {
   error "$missing drivers of $spef have no parasitics"
 }

@@ -3,6 +3,7 @@
 #==============================================================
 source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
+source scripts/spef.tcl
 
 set corner   $::env(HANDOFF_CORNER)
 set database $::env(HANDOFF_DB)
@@ -25,13 +26,7 @@ foreach lib [concat $cell_lib($corner) $pad_lib($corner) $sram_libs($corner)] {
 }
 read_db $database
 
-# Slashes escaped by the clock tree builder are made plain, as extraction
-# writes them, so that every net of the SPEF is found.
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
-  }
-}
+spef_plain_names
 
 #--------------------------------------------------------------
 # Constraints and parasitics
@@ -39,20 +34,9 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
 set ::clock_tree_built 1
 flow_read_sdc $sdc
 
-if {[catch {exec grep -m1 {^\*DIVIDER} $spef} divider]} {
-  error "$spef has no *DIVIDER line"
-}
-sta::set_path_divider [lindex $divider 1]
-read_spef $spef
-sta::set_path_divider /
+set annotation [spef_read $spef]
 set_cmd_units -time ns -capacitance pF
 
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  error "parasitic annotation of $spef not reported"
-}
 set unannotated {}
 foreach line [split $annotation \n] {
   dict set unannotated [string map {\\ {}} [string trim $line]] 1
