@@ -60,8 +60,8 @@ The slow figures now equal the last-fix stage's own view (skew 0.444 ns,
 latest BIST pin 3.284 ns). Insertion is 3.284 ns, not 3.205 ns, because
 the BIST clock pins were the latest sinks once their wires counted. The
 figures 3.205 ns and 0.519 ns in the record of signoff_release were made
-by the check before the change and are wrong in the same way; so are the
-check's figures in the records before it.
+by the check before the change and are wrong in the same way, as are the
+figures that the check made on sign-off's SPEF in earlier records.
 
 The check was then given a bad input: the same slow SPEF with the one
 section of the net clknet_0_u_core/bist_clk deleted. It failed as below.
