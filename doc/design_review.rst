@@ -7,9 +7,10 @@ and each finding was shown with a concrete failing case and fixed in the plan.
 Findings C1 to C5 come from a second review of the plan made after the
 interface specification was written. Findings L1 and L2 come from the first
 full sign-off runs of the layout, and L1 changed the floorplan. Findings S1
-to S4 come from the closing sign-off run signoff_full4. The findings are
+to S4 come from the closing sign-off run signoff_full4, and S5 and S6 from
+the release runs. The findings are
 listed below with the test or run that covers each one. Status figures are
-from the release run signoff_release (commit 44a29cf) unless another run is
+from the release run signoff_release2 (sources of commit 8e60e9f) unless another run is
 named.
 
 .. list-table:: Review findings
@@ -33,7 +34,7 @@ named.
        stopped.
      - +test=workload, with a different cofactor for each output and
        event_cycles at most 448
-     - passes: event_cycles 448 (signoff_release bench, 44a29cf); no assertion
+     - passes: event_cycles 448 (signoff_release2 bench, 8e60e9f); no assertion
        on double memory requests, the request multiplexer selects one source
    * - R2 Queued events miss the 750-cycle bound
      - Two frames back to back, with last beats 154 cycles apart. The second
@@ -46,7 +47,7 @@ named.
      - +test=spacing (156, 300, 385 to 392 and 450 cycles and a five-frame
        burst), +test=workload (sort_latency_cycles)
      - passes: sort_latency_cycles 737, spacing outcomes as specified
-       (signoff_release bench, 44a29cf)
+       (signoff_release2 bench, 8e60e9f)
    * - R3 A child gate reads its parent's result of the previous event
      - Gate 2k + 1 with parent 2k. Both finish in the same cycle and the
        parent's new result is stored at its end, so an event outside gate 0
@@ -57,7 +58,7 @@ named.
        gate 2k + 1.
      - +test=parent (k = 0, 15 and 31, the parent's outcome alternating from
        event to event)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - R4 Gate headers cost a memory read
      - A vertex fills a 32-bit word, so a header needs a word of its own and a
        gate nine reads. An engine then takes 32 x 9 = 288 cycles, and the
@@ -67,7 +68,7 @@ named.
        vertices, so an engine takes 256 cycles.
      - +test=workload (all 64 gates enabled, sort_latency_cycles)
      - passes: 262 cycles from the last parameter to the last gate in the unit
-       run of the datapath, latency 737 (signoff_release bench, 44a29cf)
+       run of the datapath, latency 737 (signoff_release2 bench, 8e60e9f)
    * - R5 Seven or eight lanes need an eleventh SRAM
      - A matrix word holds two coefficients, so 7 or 8 lanes need four matrix
        memories. The south strip then needs 260 + 4 x 416.64 + 3 x 40 =
@@ -80,7 +81,7 @@ named.
      - synthesis run, floorplan check (macro count, strip extent,
        utilization)
      - done: run synth_first at LANES = 6; ten SRAMs in the final database
-       and the floorplan check passes (check_final on signoff_release)
+       and the floorplan check passes (check_final on signoff_release2)
    * - R6 The first SPI frame after a reset is lost
      - rst_n is released while spi_sclk is idle. A synchronized release in the
        spi_sclk domain needs two clock edges, which are the first two bits of
@@ -93,7 +94,7 @@ named.
        reset has released and a frame starts.
      - +test=reset_pin, +test=reset_soft (a register written in the first frame after each reset
        and read back, and the first detector frame after each reset)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - R7 spi_miso launched on the falling edge misses timing
      - In mode 0 the host samples 40 ns after the falling edge. With the
        35 ns output delay, 5 ns remain for about 5.7 ns of input pad, clock
@@ -103,9 +104,9 @@ named.
        before the host samples it, which leaves 45 ns.
      - func setup at slow (spi_miso against 35 ns), +test=workload (SPI
        reads sampled on the rising edge)
-     - passes: spi_miso +37.823 ns at slow in func, every mode's setup
-       +0.126 ns or more (signoff_release slack, 44a29cf); SPI reads
-       in +test=workload pass (signoff_release bench)
+     - passes: spi_miso +37.810 ns at slow in func, every mode's setup
+       +0.139 ns or more (signoff_release2 slack, 8e60e9f); SPI reads
+       in +test=workload pass (signoff_release2 bench)
    * - R8 An early clock tap for the SRAMs breaks the skew limit
      - An SRAM clock pin fed from its quadrant tap arrives about 0.7 ns before
        the flops (2.45 against 3.15 ns), over the 0.6 ns skew limit by itself,
@@ -115,10 +116,10 @@ named.
        tap the read path keeps about 0.75 ns at the slow corner.
      - clock skew script (SRAM clock pins included), func setup at slow
        (SRAM read and input paths)
-     - passes: skew 0.454 ns at slow and 0.519 ns at fast with the SRAM
-       clock and BIST clock pins included (check_clock on signoff_release),
-       earliest hist3's BIST clock pin at 2.751 ns; every mode meets setup
-       at +0.126 ns (signoff_release slack)
+     - passes: skew 0.444 ns at slow, 0.439 ns at typical and 0.496 ns at
+       fast with the SRAM clock and BIST clock pins included (check_clock
+       on signoff_release2); every mode meets setup at +0.139 ns
+       (signoff_release2 slack)
    * - R9 Malformed and cut-off frames are undefined
      - A frame of fewer or more than 64 words, a frame cut off by a stopped
        det_clk, or a receiver reset in mid-frame leaves the word pointers off
@@ -130,7 +131,7 @@ named.
        in FRAME_ERRORS. A stopped det_clk leaves the frame open, and a reset
        in mid-frame flushes the buffer (section 8).
      - +test=limits, +test=reset_pin, +test=reset_soft (receiver reset in mid-frame)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - C1 The 59-cycle start rule aborts every second event at the rated
        interval
      - At a 448-cycle interval the lanes become free about 90 cycles after
@@ -144,7 +145,7 @@ named.
        section 6.4).
      - +test=workload (no abort in a stretch at exactly 448 cycles),
        +test=spacing (outcomes at 386 and 391 cycles)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - C2 A receiver reset alone corrupts the event being read
      - DET_RST clears the write side while the lanes still read an event. A
        new frame then overwrites words that the lanes have yet to read, and
@@ -155,7 +156,7 @@ named.
        lanes stop reading (interface specification, section 8).
      - +test=reset_pin, +test=reset_soft (DET_RST while the lanes read an event, and a frame in
        the first cycle after the release)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - C3 rst_n in the middle of an SPI frame restarts the frame count
      - rst_n pulses while spi_cs_n stays low and spi_sclk keeps clocking. The
        frame logic leaves reset at the release and decodes the rest of the
@@ -170,7 +171,7 @@ named.
      - +test=reset_frame (a 100 ns rst_n pulse released before every clock
        of a three-word burst write, a write and a read, with commands
        embedded in the data), +test=reset_pin
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - C4 A host write to a gate memory while the engines read it
      - The host clears RUN as an event's last beat arrives and writes a gate
        memory in the next frame. The write lands while the engines still
@@ -182,7 +183,7 @@ named.
      - +test=limits (the write lands 126 cycles before the sort word, on the
        gate that the engine reads last; refused with MEM_ERR, region bits
        as expected, and taken once RUNNING has fallen)
-     - passes (signoff_release bench, 44a29cf)
+     - passes (signoff_release2 bench, 8e60e9f)
    * - C5 Scan capture is timed in no mode
      - Test mode merges the det_clk, spi_sclk and clk flops on one clock,
        but only scan shift was constrained, with scan_en at 1. Capture
@@ -194,9 +195,9 @@ named.
        capture paths are checked at 25 MHz with the tester timing.
      - +test=testmode (an SPI write shifted in on clk in capture and read
        back), shift-mode setup and hold at slow and fast
-     - passes: capture test (signoff_release bench); shift mode with
+     - passes: capture test (signoff_release2 bench); shift mode with
        scan_en free +0.892 ns setup at slow and +0.079 ns hold at
-       fast (signoff_release slack, 44a29cf)
+       fast (signoff_release2 slack, 8e60e9f)
    * - L1 The shared histogram channel cannot hold four pipelines
      - Two SRAM rows facing a 100 um channel leave 80 um of rows for four
        banks of about 23,500 um2 each. Placement put about half of each bank
@@ -210,8 +211,8 @@ named.
      - Floorplan target script (orientation, histogram channel) and the
        routed run that follows
      - passes: every bank placed whole beside its SRAM (check_final on
-       signoff_release), routing with 0 overflow, and sign-off setup at
-       slow +0.126 ns in every mode (signoff_release slack, 44a29cf),
+       signoff_release2), routing with 0 overflow, and sign-off setup at
+       slow +0.139 ns in every mode (signoff_release2 slack, 8e60e9f),
        against -4.99 ns in signoff_full1
    * - L2 The falling-edge divider and the BIST clock pins set insertion and
        skew
@@ -224,8 +225,8 @@ named.
        the BIST clock pins are balanced with the flops (runs clock_fall_tap
        and clock_trim).
      - check_clock on the final database with sign-off's slow parasitics
-     - passes: insertion 3.205 ns at slow, latest hist0's clock pin
-       (check_clock on signoff_release), skew as in R8
+     - passes: insertion 3.285 ns at slow, latest hist0's BIST clock pin
+       (check_clock on signoff_release2), skew as in R8
    * - S1 Routing moves clock arrivals after the tree is balanced
      - The tree and the repair rounds balance on placement arrivals, and
        routing moves them by up to 0.3 ns: hist3's BIST clock pin at
@@ -240,9 +241,9 @@ named.
      - check_clock on the final database with sign-off's slow parasitics;
        setup and hold in every mode (slack)
      - passes: skew 0.444 ns after the trim on the stage's own extraction and
-       0.454 ns at slow on sign-off's parasitics, 0.519 ns at fast;
-       insertion 3.205 ns; setup +0.126 ns and hold +0.079 ns in every
-       mode and corner (signoff_release)
+       on sign-off's parasitics at slow, 0.496 ns at fast; insertion
+       3.285 ns; setup +0.139 ns and hold +0.079 ns in every mode and
+       corner (signoff_release2)
    * - S2 Output pads judged at a load chosen under the pad's limit
      - The outputs other than the sort bus were given 2.5 pF, just under the
        30 mA pad's 2.63 pF Liberty limit, and then missed the pad's 1.2 ns
@@ -256,7 +257,7 @@ named.
        (section 5.3).
      - electrical check, output edges table (make handoff-doc)
      - passes: 27 output pad pins judged at 10 pF inside their tables, none
-       over (signoff_release electrical); edges tabled in the integration
+       over (signoff_release2 electrical); edges tabled in the integration
        datasheet, section 5.3, from that run
    * - S3 SRAM outputs over their load limit after the last fixes
      - Two event buffer SRAM outputs drove 125.1 fF against 64 fF. The
@@ -269,8 +270,8 @@ named.
        480 SRAM output pins (run clock_trim).
      - electrical check; the last-fix stage's report of the SRAM outputs
      - passes: no SRAM output over its limit at sign-off; largest of the
-       480 pins 42.1 fF against 64 fF in the stage's report
-       (signoff_release)
+       480 pins 42.6 fF against 64 fF in the stage's report
+       (signoff_release2)
    * - S4 The first detector frame after rst_n has no edge count
      - The interface specification gave no det_clk edge, counted from
        rst_n rising, from which a frame is taken, so the first allowed frame
@@ -284,6 +285,33 @@ named.
        is high.
      - +test=reset_pin (timed release, sort_clk phase, frames on det_clk
        edges 2 and 3)
-     - reset_pin passes (signoff_release bench); mutant 13, the bypass of
+     - reset_pin passes (signoff_release2 bench); mutant 13, the bypass of
        the register-domain synchronizer, still survives because every frame
        after rst_n is ignored until stat_run rises (runs/mutants_fourth)
+   * - S5 A scan_en buffer over its load in the shift mode only
+     - In run signoff_release the buffer u_core/fanout14089 of the scan_en
+       tree, a sg13g2_buf_1, drove 341 fF at slow against 300 fF. The
+       functional and BIST modes hold scan_en at 0 and do not judge the
+       net; the last-fix stage searched for nets over a limit with the
+       functional constraints alone.
+     - Medium
+     - The last-fix stage searches for nets over a limit with scan_en
+       free, and restores the case analysis after it (commit 58e3a9a).
+     - electrical check in the shift mode at every corner
+     - passes: every pin within its limits in every mode and corner; the
+       buffer is now a sg13g2_buf_8 (signoff_release2 electrical, and the
+       same check alone without the stale pending row)
+   * - S6 The clock check timed gated trees without their wires
+     - The project's clock check read sign-off's SPEF, whose names carry
+       plain slashes, against a database whose clock tree names under kept
+       modules carry escaped ones, so 1,628 more drivers than on the flow's
+       own SPEF had no parasitics and hist3's BIST clock pin read 0.14 ns
+       early (insertion 3.205 instead
+       of 3.284 ns on signoff_release).
+     - Medium
+     - The check makes the database's names plain before it reads the SPEF
+       and fails on any loaded net without parasitics; the hand-off
+       scripts share the same procedure (run check_clock_parasitics).
+     - check_clock, with a bad SPEF that lacks one clock net
+     - passes: the bad SPEF fails the check; on signoff_release2 every
+       loaded net is annotated and the check passes as in R8 and L2

@@ -15,9 +15,11 @@ datasheet gives what the board and package need: the die and pads, the
 electrical and timing conditions at the pins, the supply current and its IR
 drop, and the views handed over.
 
-Figures that were measured name the run that made them. Run signoff_release
-is the full sign-off of release 1.0, the database built in a fresh clone from
-the sources of commit 44a29cf.
+Figures that were measured name the run that made them. Run signoff_release2
+is the full sign-off of release 1.0, from the sources of commit 8e60e9f. It
+rebuilt the last-fix and finish stages on the earlier stages of run
+signoff_release, which had built every stage in a fresh clone from the same
+inputs.
 
 2 Die and pad ring
 ==================
@@ -50,7 +52,7 @@ along the edge. The pitch of the pad centres along each edge is listed below.
 
 .. begin pad_ring
 
-.. table:: Pad ring (from the final database of run signoff_release)
+.. table:: Pad ring (from the final database of run signoff_release2)
 
    =====  ====  ==============  ==============
    Edge   Pads  Pitch min (um)  Pitch max (um)
@@ -78,7 +80,7 @@ not be edited by hand.
 
 .. begin pads
 
-.. table:: Pad order (from the final database of run signoff_release)
+.. table:: Pad order (from the final database of run signoff_release2)
 
    =====  ===  ===============  ====================  ===================  ==============  ===========  =====
    Edge   Pos  Pad centre (um)  Bond pad centre (um)  Pad cell             Signal          Direction    Drive
@@ -292,44 +294,44 @@ detector registers starts inside the chip.
 
 .. begin pin_timing
 
-.. table:: Worst slack at the pins (run signoff_release)
+.. table:: Worst slack at the pins (run signoff_release2)
 
    =====  ===============  ===============  ===============  ==============  ==============
    Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
    =====  ===============  ===============  ===============  ==============  ==============
-   func   det_data[15:0]   +2.042           +3.639           +0.764          +0.109
-   func   det_frame        +3.498           +4.107           +0.522          +0.492
-   func   sort_data[15:0]  +4.943           +5.095           +1.871          +2.640
-   func   sort_valid       +5.197           +5.184           +1.885          +2.637
-   func   spi_cs_n         +2.197           +3.385           +40.760         +40.613
-   func   spi_mosi         +2.702           +3.548           +38.984         +39.506
-   func   spi_miso         +37.823          +41.775          +5.939          +2.265
-   func   stat_*           +15.913          +21.098          --              --
-   func   rst_n            +6.153           +6.995           --              --
-   func   scan_out[3:0]    +15.722          +21.064          --              --
-   bist   det_data[15:0]   +2.042           +3.639           +0.764          +0.109
-   bist   det_frame        +3.498           +4.107           +0.522          +0.492
-   bist   sort_data[15:0]  +4.943           +5.095           +1.871          +2.640
-   bist   sort_valid       +5.197           +5.184           +1.885          +2.637
-   bist   spi_cs_n         +2.197           +3.385           +40.760         +40.613
-   bist   spi_mosi         +2.702           +3.548           +38.984         +39.506
-   bist   spi_miso         +37.823          +41.775          +5.939          +2.265
-   bist   stat_*           +15.913          +21.098          --              --
-   bist   rst_n            +6.153           +6.995           --              --
-   bist   scan_out[3:0]    +15.722          +21.064          --              --
-   shift  det_data[15:0]   +3.133           +4.210           --              --
-   shift  det_frame        +24.544          +24.325          +3.313          +4.198
-   shift  sort_clk         +5.480           +10.426          +27.516         +23.328
-   shift  sort_data[15:0]  +26.475          +31.148          +6.845          +2.739
-   shift  sort_valid       +26.729          +31.237          +6.859          +2.737
-   shift  spi_cs_n         +25.555          +24.733          +2.518          +3.867
-   shift  spi_mosi         +24.059          +24.175          +2.485          +3.813
-   shift  spi_miso         +26.324          +31.082          +7.295          +2.891
-   shift  stat_*           +25.663          +30.848          +7.008          +2.822
-   shift  rst_n            +12.576          +17.023          --              --
-   shift  scan_en          +0.892           +3.526           +4.372          +4.391
-   shift  scan_in[3:0]     +5.402           +5.054           +2.556          +3.851
-   shift  scan_out[3:0]    +25.472          +30.814          +7.169          +2.850
+   func   det_data[15:0]   +2.014           +3.629           +0.749          +0.104
+   func   det_frame        +3.515           +4.112           +0.502          +0.486
+   func   sort_data[15:0]  +4.984           +5.110           +1.852          +2.637
+   func   sort_valid       +5.247           +5.195           +1.849          +2.630
+   func   spi_cs_n         +2.189           +3.384           +40.782         +40.619
+   func   spi_mosi         +2.710           +3.551           +38.985         +39.506
+   func   spi_miso         +37.810          +41.769          +5.948          +2.268
+   func   stat_*           +15.887          +21.090          --              --
+   func   rst_n            +6.166           +7.001           --              --
+   func   scan_out[3:0]    +15.692          +21.053          --              --
+   bist   det_data[15:0]   +2.014           +3.629           +0.749          +0.104
+   bist   det_frame        +3.515           +4.112           +0.502          +0.486
+   bist   sort_data[15:0]  +4.984           +5.110           +1.852          +2.637
+   bist   sort_valid       +5.247           +5.195           +1.849          +2.630
+   bist   spi_cs_n         +2.189           +3.384           +40.782         +40.619
+   bist   spi_mosi         +2.710           +3.551           +38.985         +39.506
+   bist   spi_miso         +37.810          +41.769          +5.948          +2.268
+   bist   stat_*           +15.887          +21.090          --              --
+   bist   rst_n            +6.166           +7.001           --              --
+   bist   scan_out[3:0]    +15.692          +21.053          --              --
+   shift  det_data[15:0]   +3.104           +4.201           --              --
+   shift  det_frame        +24.561          +24.330          +3.294          +4.192
+   shift  sort_clk         +5.456           +10.419          +27.527         +23.332
+   shift  sort_data[15:0]  +26.495          +31.157          +6.848          +2.744
+   shift  sort_valid       +26.758          +31.242          +6.846          +2.736
+   shift  spi_cs_n         +25.562          +24.736          +2.510          +3.864
+   shift  spi_mosi         +24.069          +24.178          +2.483          +3.813
+   shift  spi_miso         +26.308          +31.076          +7.306          +2.895
+   shift  stat_*           +25.637          +30.840          +6.997          +2.812
+   shift  rst_n            +12.516          +17.018          --              --
+   shift  scan_en          +0.763           +3.485           +4.292          +4.367
+   shift  scan_in[3:0]     +5.424           +5.064           +2.552          +3.849
+   shift  scan_out[3:0]    +25.442          +30.803          +7.174          +2.852
    =====  ===============  ===============  ===============  ==============  ==============
 
 .. end pin_timing
@@ -364,28 +366,28 @@ input slew lies outside the pad's tables.
 
 .. begin output_edges
 
-.. table:: Output edges at the pin (run signoff_release)
+.. table:: Output edges at the pin (run signoff_release2)
 
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
    Pins             Corner  Load (pF)  Slew at c2p (ns)  Delay rising (ns)  Delay falling (ns)  Rise time (ns)  Fall time (ns)
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
-   sort_clk         slow    10.0       1.119 to 1.364    4.733              3.990               2.439           2.546
-   sort_valid       slow    10.0       0.374 to 0.444    4.263              3.926               2.439           2.545
-   sort_data[15:0]  slow    10.0       0.108 to 0.730    4.114 to 4.405     3.907 to 3.948      2.439           2.545
-   spi_miso         slow    10.0       0.181 to 0.196    4.145              3.908               2.439           2.544
-   stat_*           slow    10.0       0.231 to 0.315    4.172 to 4.200     3.918               2.439           2.545
-   scan_out[3:0]    slow    10.0       0.214 to 1.373    4.161 to 4.738     3.911 to 3.991      2.439           2.546
-   sort_clk         fast    10.0       0.400 to 0.484    1.987              1.480               1.181           1.220
-   sort_valid       fast    10.0       0.142 to 0.165    1.856              1.461               1.181           1.220
-   sort_data[15:0]  fast    10.0       0.066 to 0.267    1.819 to 1.898     1.451 to 1.469      1.181           1.219
-   spi_miso         fast    10.0       0.096             1.829              1.456               1.181           1.220
-   stat_*           fast    10.0       0.118 to 0.196    1.838 to 1.868     1.458               1.181           1.220
-   scan_out[3:0]    fast    10.0       0.116 to 0.477    1.837 to 1.984     1.458 to 1.480      1.181           1.220
+   sort_clk         slow    10.0       1.134 to 1.382    4.743              3.991               2.439           2.546
+   sort_valid       slow    10.0       0.350 to 0.415    4.249              3.923               2.439           2.545
+   sort_data[15:0]  slow    10.0       0.108 to 0.683    4.114 to 4.382     3.907 to 3.945      2.439           2.545
+   spi_miso         slow    10.0       0.181 to 0.197    4.146              3.908               2.439           2.544
+   stat_*           slow    10.0       0.231 to 0.310    4.173 to 4.198     3.918               2.439           2.545
+   scan_out[3:0]    slow    10.0       0.199 to 1.405    4.154 to 4.755     3.909 to 3.993      2.439           2.547
+   sort_clk         fast    10.0       0.405 to 0.490    1.990              1.480               1.181           1.220
+   sort_valid       fast    10.0       0.134 to 0.155    1.852              1.460               1.181           1.220
+   sort_data[15:0]  fast    10.0       0.066 to 0.253    1.819 to 1.892     1.451 to 1.468      1.181           1.219
+   spi_miso         fast    10.0       0.096             1.830              1.456               1.181           1.220
+   stat_*           fast    10.0       0.118 to 0.193    1.838 to 1.867     1.458               1.181           1.220
+   scan_out[3:0]    fast    10.0       0.109 to 0.488    1.834 to 1.989     1.457 to 1.480      1.181           1.220
    ===============  ======  =========  ================  =================  ==================  ==============  ==============
 
 .. end output_edges
 
-Run signoff_release timed every output into the 10 pF of the table, and its
+Run signoff_release2 timed every output into the 10 pF of the table, and its
 electrical check held each output pad's board load to the pad's table range
 without judging the slew against the pad's Liberty limit.
 
@@ -401,13 +403,13 @@ cycles, random detector data, all 64 gates enabled and every histogram
 counting. Sign-off takes the switching activity of the gate-level simulation
 of that run over the window that the [power] table of the sign-off
 configuration names, from the run's workload start to its workload end
-(5,336,406 to 5,520,329 ns in run signoff_release, 183.9 us or about 49
+(5,336,406 to 5,520,329 ns in run signoff_release2, 183.9 us or about 49
 events), and computes the power at the typical corner. The power it gave is
 listed below by group.
 
 .. begin power
 
-.. table:: Workload power (run signoff_release)
+.. table:: Workload power (run signoff_release2)
 
    =========================  ==========  ======
    Group                      Power (mW)  Share
@@ -426,7 +428,7 @@ listed below by group.
 
 .. end power
 
-Run signoff_release computed the pad power with 10 pF on every output,
+Run signoff_release2 computed the pad power with 10 pF on every output,
 against 2.5 pF on the outputs other than the sort bus in the runs before it,
 so the pad power rose from 19.3 to 26.6 mW. The IR
 analysis takes the core supply alone, since the pads' own current does not
@@ -445,14 +447,14 @@ generated from sign-off's IR results by scripts/handoff/ir_report.py.
 
 .. begin ir_drop
 
-.. table:: Static IR drop per rail (run signoff_release)
+.. table:: Static IR drop per rail (run signoff_release2)
 
-   ====  ==================  ===================  =====  ====================================  =============
-   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                        Location (um)
-   ====  ==================  ===================  =====  ====================================  =============
-   VDD   5.65 (0.47%)        7.07 (0.59%)         2%     u_core/fanout12420                    952.3, 586.1
-   VSS   4.89 (0.41%)        6.11 (0.51%)         2%     u_core/u_path/u_unmix/u_lane3/_5167_  666.5, 582.4
-   ====  ==================  ===================  =====  ====================================  =============
+   ====  ==================  ===================  =====  ============================================  =============
+   Rail  Drop at 1.0 x (mV)  Drop at 1.25 x (mV)  Limit  Worst instance                                Location (um)
+   ====  ==================  ===================  =====  ============================================  =============
+   VDD   5.65 (0.47%)        7.07 (0.59%)         2%     u_core/u_reg_reset_sync/stage_q[1]$_DFF_PN0_  957.2, 585.4
+   VSS   4.89 (0.41%)        6.11 (0.51%)         2%     u_core/u_path/u_unmix/u_lane3/_5167_          666.5, 582.4
+   ====  ==================  ===================  =====  ============================================  =============
 
 .. end ir_drop
 
@@ -462,9 +464,9 @@ scale for both rails.
 
 .. image:: sdu_chip_ir_drop.png
    :width: 100%
-   :alt: Static IR drop of VDD and VSS over the die, run signoff_release
+   :alt: Static IR drop of VDD and VSS over the die, run signoff_release2
 
-In run signoff_release the drop is largest in the lane band just above the
+In run signoff_release2 the drop is largest in the lane band just above the
 matrix SRAMs of the south strip, west of the south supply pads.
 
 6.3 Current density
@@ -481,16 +483,16 @@ for the verdict alone) from sign-off's IR results and the final database.
 
 .. begin current
 
-.. table:: Current density at 1.25 x the workload power, run signoff_release
+.. table:: Current density at 1.25 x the workload power, run signoff_release2
 
    ====================  ========  ==============  =======================================================
    Class                 Segments  Share of limit  Worst element
    ====================  ========  ==============  =======================================================
-   Metal1 rails          679166    35.2%           VDD Metal1 (344.55, 948.78) 0.155 mA over 0.44 um
+   Metal1 rails          679225    35.3%           VDD Metal1 (344.55, 948.78) 0.155 mA over 0.44 um
    pad u_pad_vdd_west0   36        11.4%           VDD Metal4 (287.90, 1152.50) 3.596 mA over 15.80 um
    pad u_pad_vdd_east0   35        9.0%            VDD Metal4 (2404.10, 1152.50) 2.831 mA over 15.80 um
    pad u_pad_vss_west0   253       7.8%            VSS TopMetal1 (309.00, 1498.00) 21.100 mA over 18.00 um
-   Metal5 straps         12438     7.7%            VDD Metal5 (1947.13, 535.38) 0.614 mA over 4.00 um
+   Metal5 straps         12438     7.7%            VDD Metal5 (1947.13, 535.38) 0.615 mA over 4.00 um
    Metal4 straps         7548      7.1%            VSS Metal4 (417.90, 1503.10) 0.627 mA over 4.42 um
    Metal4 I/O ring       426       6.2%            VSS Metal4 (2381.90, 990.00) 1.964 mA over 15.80 um
    Metal3 I/O ring       426       6.2%            VSS Metal3 (2403.00, 990.00) 2.236 mA over 18.00 um
@@ -501,7 +503,7 @@ for the verdict alone) from sign-off's IR results and the final database.
    Via2 vias             13112     4.6%            VSS Via2 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
    Via3 vias             13112     4.6%            VSS Via3 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
    Via4 vias             28762     4.6%            VSS Via4 (854.28, 1723.68) 0.018 mA a cut, 10 cuts
-   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.127 mA over 3.33 um
+   TopMetal2 I/O ring    2968      4.0%            VSS TopMetal2 (312.92, 1549.65) 2.126 mA over 3.33 um
    TopMetal1 ring        683       3.9%            VDD TopMetal1 (341.88, 1197.42) 5.779 mA over 10.00 um
    TopVia1 vias          13965     3.3%            VSS TopVia1 (854.28, 1723.68) 0.046 mA a cut, 4 cuts
    TopMetal1 I/O ring    862       3.2%            VSS TopMetal1 (2383.00, 1599.00) 8.731 mA over 18.00 um
@@ -511,7 +513,7 @@ for the verdict alone) from sign-off's IR results and the final database.
    pad u_pad_vdd_north0  28        2.5%            VDD Metal4 (431.00, 2404.10) 0.798 mA over 15.80 um
    TopVia2 vias          2353      2.5%            VSS TopVia2 (354.88, 937.44) 0.245 mA a cut, 5 cuts
    TopMetal2 ring        806       2.1%            VDD TopMetal2 (2251.88, 341.88) 3.344 mA over 10.00 um
-   pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.573 mA over 15.80 um
+   pad u_pad_vdd_south0  33        1.8%            VDD Metal4 (1735.00, 287.90) 0.574 mA over 15.80 um
    pad u_pad_vss_north0  23        1.6%            VSS Metal4 (624.00, 2381.90) 0.492 mA over 15.80 um
    pad u_pad_vdd_north1  28        1.3%            VDD Metal4 (1636.00, 2404.10) 0.409 mA over 15.80 um
    pad u_pad_vss_north1  23        1.2%            VSS Metal4 (1830.00, 2381.90) 0.386 mA over 15.80 um
@@ -537,12 +539,12 @@ and its pad connections, the TopMetal1 straps (blue) and TopMetal2 straps
 (yellow) over the core, the Metal5 straps (green) over the upright SRAM rows,
 and the TopMetal1 straps over the turned SRAMs of the west and east edges.
 Pad cells and SRAMs are drawn as outlines. The Metal1 rails are left out. The
-picture is generated from the final database of run signoff_release by
+picture is generated from the final database of run signoff_release2 by
 scripts/handoff/grid_def.tcl and flow/lib/picture.py (``make handoff-doc``).
 
 .. image:: sdu_chip_grid.png
    :width: 100%
-   :alt: Power grid of sdu_chip, final database of run signoff_release
+   :alt: Power grid of sdu_chip, final database of run signoff_release2
 
 7 Hand-off views
 ================
@@ -602,8 +604,8 @@ from its final database and sign-off folder:
 
 .. code-block:: text
 
-   make handoff HANDOFF_RUN=signoff_release
-   make handoff-doc HANDOFF_RUN=signoff_release
+   make handoff HANDOFF_RUN=signoff_release2
+   make handoff-doc HANDOFF_RUN=signoff_release2
 
 ``make handoff-doc`` rewrites the generated tables of this file and its two
 pictures. HANDOFF_PENDING fills the rows of the named pins with the name of
@@ -632,8 +634,8 @@ The following is not covered by the figures above.
   limit (section 5.3).
 * The timing models cover the functional mode only, without on-chip
   variation.
-* The chip is not signed off. Run signoff_release ended with SIGNOFF FAIL:
-  one buffer of the scan_en tree drives 341 fF against 300 fF at slow in
-  the shift mode (electrical), the rtl check failed in the full run and
-  passed when run alone on the same results, and the mutant draw and the
-  top_layer item stay open (README, section 4).
+* The chip is not signed off. Run signoff_release2 ended with SIGNOFF FAIL:
+  the electrical check failed only on a pending row that had nothing left
+  under it (every pin is within its limits, and the check passed alone
+  once the row was removed), and the mutant draw and the top_layer item
+  stay open (README, section 4).

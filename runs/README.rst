@@ -44,6 +44,7 @@ Area is the standard-cell area, buffers and ties included.
    signoff_full4           sign-off   0.103     0.000      0.087      0         0    1,187,222
    clock_trim, fix         eco        0.126     0.000      0.099      0         0    --
    signoff_release         sign-off   0.126     0.000      0.079      0         0    1,188,120
+   signoff_release2        sign-off   0.139     0.000      0.079      0         0    1,188,250
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -98,3 +99,11 @@ corner, hold in the shift mode at fast), its DRC column the deck's (3 of
 those of signoff_full4 and clock_trim exactly. Sign-off read SIGNOFF
 FAIL with electrical (one scan_en buffer in the shift mode) and rtl
 failing (runs/signoff_release.rst).
+
+The signoff_release2 row is the release run from the sources of commit
+8e60e9f, which rebuilt the last-fix and finish stages on the earlier
+stages of signoff_release, whose inputs were unchanged. Its columns are
+read as for signoff_release. Sign-off read SIGNOFF FAIL with electrical
+failing only on its stale pending row, and the check passed alone once
+the row was removed (runs/signoff_release2.rst). The clock check's fix
+and its figures on signoff_release are in runs/check_clock_parasitics.rst.

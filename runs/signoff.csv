@@ -3,17 +3,17 @@ sdu_chip,bench_event_cycles,448
 sdu_chip,bench_sort_latency_cycles,737
 sdu_chip,bench_workload_end_ns,5.52033e+06
 sdu_chip,bench_workload_start_ns,5.33641e+06
-sdu_chip,cell_area_um2,1.18812e+06
+sdu_chip,cell_area_um2,1.18825e+06
 sdu_chip,core_area_um2,3.86358e+06
 sdu_chip,die_area_um2,7.24686e+06
 sdu_chip,excepted_endpoints,6416
 sdu_chip,exceptions,25
-sdu_chip,hold_slack_ns,0.079479
+sdu_chip,hold_slack_ns,0.07873
 sdu_chip,max_delays_ns,96.666
 sdu_chip,multicycles,3
 sdu_chip,period_ns,8.333
-sdu_chip,power_mw,96.961
-sdu_chip,setup_slack_ns,0.125807
+sdu_chip,power_mw,96.9633
+sdu_chip,setup_slack_ns,0.138842
 sdu_chip,synth_cells,55759
 sdu_chip,timed_endpoints,65854
-sdu_chip,wire_length_um,4.07342e+06
+sdu_chip,wire_length_um,4.07284e+06

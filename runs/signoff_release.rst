@@ -168,6 +168,13 @@ on that branch, not from a change of the layout; what in the extraction
 makes it was not established. Skew at fast (0.519 ns) is now the
 largest, with 0.081 ns left.
 
+Later, run check_clock_parasitics found the cause in the check itself:
+it read sign-off's SPEF without the wires of the trees below clock gates
+and clock buffers in kept modules. Measured again with every loaded net
+annotated, the same database gives insertion 3.284 ns and skew 0.444 ns
+at slow and 0.497 ns at fast, so the check's figures in this section and
+in section 4 are superseded.
+
 3 SRAM outputs
 ==============
 
