@@ -169,6 +169,7 @@ clean-flow:
 #--------------------------------------------------------------
 include verify.mk
 include handoff.mk
+include eco.mk
 
 #==============================================================
 # Own checks beyond sign-off
