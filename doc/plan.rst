@@ -405,10 +405,10 @@ The grid is sized for 1.25 times the peak workload power at 2% drop per rail,
 24 mV of 1.2 V. Sign-off analyses the drop at 1.0 times the workload's power,
 and a static drop scales with current, so its limit is 2.0 / 1.25 = 1.6%.
 Every strap, via and pad connection stays below 70% of the LEF DC current
-limit at 1.25 times that power. The workload run of sign-off gave 91.1 mW
-(run signoff_full3), so each rail carries 91.1 x 1.25 / 1.2 = 95 mA at
-1.25 times, 19 mA through each of the five pads of a net. The sizes follow
-from that current as listed below, for a lane band drawing twice the average
+limit at 1.25 times that power. The sizing uses the 91.1 mW of the workload
+run of signoff_full3, so each rail carries 91.1 x 1.25 / 1.2 = 95 mA at 1.25
+times, 19 mA through each of the five pads of a net. The sizes follow from
+that current as listed below, for a lane band drawing twice the average
 current density of the cell area and 30% of the power in the SRAMs.
 
 .. table:: Power grid sizing at 1.25 x 91.1 mW
@@ -426,11 +426,19 @@ current density of the cell area and 30% of the power in the SRAMs.
 The drops in the table are hand estimates scaled from the first sizing by the
 ratio of the currents (1.52). Their sum, about 9.5 mV or 0.8% at 1.25 times,
 stays under half the 24 mV limit, and widths beyond the currents' needs are
-set by the drop. Sign-off measured 0.47% (VDD) and 0.41% (VSS) at 1.0 times
-91.1 mW on the routed chip (run signoff_full3), which is 0.59% and 0.51% at
-1.25 times against the limit of 2%. The project's current density check gave
-33.4% of the LEF DC limit at 1.25 times, worst element first, against 70%
-(check_current on run signoff_full3).
+set by the drop.
+
+The release run signoff_release2 measured 96.96 mW on the workload, 26.6 mW
+of it in the pads, with every output driving its 10 pF board load. That is
+6.4% above the sizing power, or 96.96 x 1.25 / 1.2 = 101 mA a rail and
+20.2 mA a pad at 1.25 times, and it raises the hand estimate of the drop to
+about 10.1 mV (0.84%). Sign-off measured 0.471% (VDD) and 0.407% (VSS) at 1.0
+times on the routed chip of that run, which is 0.59% and 0.51% at 1.25 times
+against the limit of 2%. The project's current density check gave 35.3% of
+the LEF DC limit at 1.25 times, worst element first, against 70%
+(check_current on run signoff_release2). The power, drop and current density
+of the release run rest on typical-corner cell, pad and SRAM models and are
+estimates.
 
 8 Clock tree
 ============
@@ -466,13 +474,21 @@ corner (run clock_fall_tap, flow extraction scaled as in sign-off).
    Total                        2.84-3.46   3.06 ns      against the 3.5 ns limit
    ===========================  ==========  ===========  ==================================
 
-The rising-edge sinks spread from 2.842 to 3.455 ns (1% and 99% of them at
-2.881 and 3.381 ns), which is 0.613 ns of skew against the 0.6 ns target.
-The latest pins are the histogram SRAMs' clock pins and the registers beside
-them, the earliest the BIST controller's registers. The tree is balanced
-with placement parasitics, and routing moves arrivals by up to 0.3 ns, so a
-balancing step on the extracted arrivals of the routed chip is the next
-change. An SRAM clock pin fed early from a quadrant tap would arrive about
+In run clock_fall_tap the rising-edge sinks spread from 2.842 to 3.455 ns
+(1% and 99% of them at 2.881 and 3.381 ns), which is 0.613 ns of skew against
+the 0.6 ns target. The latest pins were the histogram SRAMs' clock pins and
+the registers beside them, the earliest the BIST controller's registers. The
+tree is balanced with placement parasitics, and routing moves arrivals by up
+to 0.3 ns. The last-fix stage therefore trims the skew on the extracted
+arrivals at the slow corner (run clock_trim). It picks the 0.5 ns window that
+leaves the fewest sinks outside, takes out balance chain buffers above it and
+adds 0.15 ns delay steps below it, before the repair and again after routing
+when the skew is over 0.5 ns. On the release run signoff_release2 the
+project's clock check, with sign-off's parasitics, measured an insertion
+delay of 3.285 ns and a skew of 0.444 ns at slow and 0.496 ns at fast, the
+worst corner, against the limits of 3.5 and 0.6 ns.
+
+An SRAM clock pin fed early from a quadrant tap would arrive about
 0.7 ns before the flops, over the skew limit by itself, so the SRAM pins are
 balanced with the flops. The SRAM read path then keeps
 8.333 - 0.25 - 0.3 - 6.6 x 1.05 - 0.1 = 0.75 ns at the slow corner, after
@@ -482,13 +498,17 @@ fanout limit of 8 binds the tree.
 9 Test
 ======
 
-Full scan uses four chains with dedicated pads. The 6,300 flops give chains of
-about 1,575 flops, balanced by flop count and stitched by placement, which load
-in 1,575 x 40 ns = 63 us at the 25 MHz shift clock. The falling-edge flops (DDR
+Full scan uses four chains with dedicated pads, balanced by flop count and
+stitched by placement. The plan counted 6,300 flops, which give chains of
+about 1,575 flops that load in 1,575 x 40 ns = 63 us at the 25 MHz shift
+clock. The chip as built has 7,896 scan flops in four chains of 1,974, which
+load in 1,974 x 40 ns = 79 us (scan_shift on run signoff_release2). The
+falling-edge flops (DDR
 capture and sort_clk divider) go at the head of their chain, because a
 falling-edge flop behind a rising-edge flop would take the new value in the
 same cycle. No chain ends on the first stage of a synchronizer. A shift
-simulation of the final netlist passes a pattern through every chain.
+simulation of the final netlist passes a pattern through every chain (600 bits
+a chain with no mismatch on run signoff_release2).
 
 BIST runs March C- on all ten memories at once through their BIST ports
 (interface specification, section 7.5), so the 512-word memories set its length
