@@ -172,6 +172,40 @@ def hist_bin(p):
     return ((p & 0xFFFF) >> 8) ^ 0x80
 
 
+BINS        = 256
+COUNT_LIMIT = (1 << 32) - 1
+
+
+def hist_add(count, increments=1):
+    """Count of a bin after increments. From release 1.1 a bin that reaches
+    all ones holds there instead of wrapping."""
+    return min(count + increments, COUNT_LIMIT)
+
+
+class Histograms:
+    """Bin counts of the eight histograms, two to a bank as the memories hold them."""
+
+    def __init__(self):
+        self.counts = [[0] * BINS for _ in range(HISTOGRAMS)]
+
+    def load_bank(self, bank, words):
+        for half in range(2):
+            self.counts[2 * bank + half] = list(words[BINS * half:BINS * (half + 1)])
+
+    def bank_words(self, bank):
+        return self.counts[2 * bank] + self.counts[2 * bank + 1]
+
+    def clear(self, mask):
+        for h in range(HISTOGRAMS):
+            if mask >> h & 1:
+                self.counts[h] = [0] * BINS
+
+    def count(self, result, enabled=0xFF):
+        for h, (counted, bin_index) in enumerate(result.increments):
+            if counted and enabled >> h & 1:
+                self.counts[h][bin_index] = hist_add(self.counts[h][bin_index])
+
+
 @dataclass
 class Result:
     params:     list

@@ -196,6 +196,33 @@ def test_histogram():
     check('expect word', result.expect_word() == (0b1010 << 72) | (0x1FF << 63) | 0x112)
 
 
+def test_hist_saturation():
+    limit = sdu.COUNT_LIMIT
+    check('count below the limit', sdu.hist_add(0) == 1 and sdu.hist_add(0x7FFFFFFF) == 0x80000000)
+    check('count reaches the limit', sdu.hist_add(limit - 1) == limit)
+    check('count holds at the limit', sdu.hist_add(limit) == limit and sdu.hist_add(limit - 3, 10) == limit)
+
+    # bins 0x20 and 0x21 of histogram 2 and bin 0x20 of histogram 3 in bank 1
+    words = [0] * (2 * sdu.BINS)
+    words[0x20] = limit - 2
+    words[0x21] = limit - 20
+    words[sdu.BINS + 0x20] = limit
+    histograms = sdu.Histograms()
+    histograms.load_bank(1, words)
+    both = sdu.Result([], [], 0, [(False, 0)] * 2 + [(True, 0x20), (True, 0x20)] + [(False, 0)] * 4)
+    neighbour = sdu.Result([], [], 0, [(False, 0)] * 2 + [(True, 0x21), (False, 0)] + [(False, 0)] * 4)
+    for _ in range(3):
+        histograms.count(both)
+        histograms.count(neighbour)
+    check('saturated bin holds', histograms.counts[2][0x20] == limit and histograms.counts[3][0x20] == limit)
+    check('neighbour bin counts on', histograms.counts[2][0x21] == limit - 17)
+    histograms.count(both, enabled=0x08)
+    histograms.clear(0x04)
+    histograms.count(both)
+    check('cleared bin counts from 0', histograms.counts[2][0x20] == 1 and histograms.counts[3][0x20] == limit)
+    check('bank image', histograms.bank_words(1)[sdu.BINS + 0x20] == limit and histograms.bank_words(0) == [0] * 512)
+
+
 def random_config(rng):
     config = sdu.Config()
     for o in range(sdu.OUTPUTS):
@@ -282,6 +309,7 @@ def main():
     test_polygons()
     test_parent_rule()
     test_histogram()
+    test_hist_saturation()
     test_memory_map()
     test_lane_independence()
     test_abort_predictor()
