@@ -220,6 +220,113 @@ def hist_case(rng, lanes, events_count=24):
 
 
 #==============================================================
+# Saturating histogram bins
+#==============================================================
+# Every bank starts from the same preloaded image, and the run takes the
+# events in four groups. The first six come at the rated interval, so
+# their increments read the memory. In the next two groups two pilots are
+# followed by a pair whose increments wait behind a chain of clears of the
+# odd histograms and then meet in the bank one cycle apart (odd histograms
+# off) or two cycles apart (on). The last two follow a clear of every
+# histogram. counts.hex holds the bank image after each group.
+SATURATE_BINS = {
+    'limit':     (0x94, 0x6C),
+    'neighbour': (0x95, 0x6B),
+    'pilot':     (0x88, 0x78),
+    'one_cycle': (0x9C, 0x64),
+    'two_cycle': (0xA4, 0x5C),
+}
+SATURATE_EVENTS = ('limit', 'neighbour', 'limit', 'limit', 'neighbour', 'limit',
+                   'pilot', 'pilot', 'one_cycle', 'one_cycle',
+                   'pilot', 'pilot', 'two_cycle', 'two_cycle',
+                   'limit', 'limit')
+SATURATE_PRELOAD = {
+    ('limit', 0):     0xFFFFFFFD,
+    ('limit', 1):     0xFFFFFFFD,
+    ('neighbour', 0): 0xFFFFFFF0,
+    ('neighbour', 1): 0x7FFFFFFF,
+    ('one_cycle', 0): 0xFFFFFFFE,
+    ('two_cycle', 0): 0xFFFFFFFE,
+    ('two_cycle', 1): 0xFFFFFFFF,
+}
+
+# first and last event, histograms counting, histograms cleared and the
+# number of events before the clear
+SATURATE_GROUPS = (
+    (0,  6,  0xFF, 0x00, 0),
+    (6,  10, 0x55, 0xAA, 2),
+    (10, 14, 0xFF, 0xAA, 2),
+    (14, 16, 0xFF, 0xFF, 0),
+)
+
+
+def bin_range(bin_index):
+    low = (bin_index - 0x80) * 256
+    return low, low + 255
+
+
+def saturate_case(rng, lanes):
+    config = sdu.Config()
+    drivers = (9, 44)
+    directed_matrix(config, drivers, (1, -1))
+    set_gate(config, 0, ((-20000, -20000), (20000, -20000), (20000, 20000), (-20000, 20000)))
+    config.sort_region = [0, 0, 0, 0]
+    for h in range(sdu.HISTOGRAMS):
+        config.hist[h] = sdu.HistConfig(h % 2, 0, True)
+
+    events = []
+    for kind in SATURATE_EVENTS:
+        event = random_event(rng)
+        for output, bin_index in enumerate(SATURATE_BINS[kind]):
+            place(rng, config, event, output, drivers[output], *bin_range(bin_index))
+        events.append(event)
+    writes = sdu.spi_writes(config, lanes, outputs=(0, 1), gates=(0,), hists=range(sdu.HISTOGRAMS))
+    return config, writes, events
+
+
+def saturate_counts(folder, results):
+    preload = [0] * (2 * sdu.BINS)
+    for (kind, half), count in SATURATE_PRELOAD.items():
+        preload[sdu.BINS * half + SATURATE_BINS[kind][half]] = count
+
+    histograms = sdu.Histograms()
+    histograms.load_bank(0, preload)
+    images = []
+    for first, last, counting, cleared, before in SATURATE_GROUPS:
+        for i in range(first, last):
+            if i == first + before:
+                histograms.clear(cleared)
+            histograms.count(results[i], counting)
+        images.append(histograms.bank_words(0))
+
+    with open(os.path.join(folder, 'preload.hex'), 'w') as handle:
+        handle.writelines('%08x\n' % word for word in preload)
+    with open(os.path.join(folder, 'counts.hex'), 'w') as handle:
+        handle.writelines('%08x\n' % word for image in images for word in image)
+    return preload, images
+
+
+def saturate_failures(results, preload, images):
+    failures = []
+    for i, (kind, result) in enumerate(zip(SATURATE_EVENTS, results)):
+        if result.increments != [(True, SATURATE_BINS[kind][h % 2]) for h in range(sdu.HISTOGRAMS)]:
+            failures.append('saturate event %d leaves its bins' % i)
+
+    # Each bin preloaded below the limit must be driven past it, where a
+    # wrapping count would read small, and the neighbour must count on.
+    for (kind, half), count in SATURATE_PRELOAD.items():
+        word = sdu.BINS * half + SATURATE_BINS[kind][half]
+        added = sum(1 for k in SATURATE_EVENTS[:SATURATE_GROUPS[-1][0]] if k == kind)
+        reached = max(image[word] for image in images[:-1])
+        if kind == 'neighbour':
+            if reached != count + added:
+                failures.append('saturate neighbour bin of half %d does not count' % half)
+        elif count < sdu.COUNT_LIMIT and (count + added <= sdu.COUNT_LIMIT or reached != sdu.COUNT_LIMIT):
+            failures.append('saturate %s bin of half %d does not reach the limit' % (kind, half))
+    return failures
+
+
+#==============================================================
 # Arcsinh table sweep
 #==============================================================
 # Each output follows one of five detectors through an exact power-of-two
@@ -349,7 +456,7 @@ def main():
 
     failures = []
     for name, build in (('workload', workload), ('parent', parent_case), ('hist', hist_case),
-                        ('sweep', sweep_case)):
+                        ('sweep', sweep_case), ('saturate', saturate_case)):
         rng = random.Random('%s-%d' % (name, SEED))
         config, writes, events = build(rng, args.lanes)
         points = sweep_points if name == 'sweep' else None
@@ -372,6 +479,10 @@ def main():
             bins = {(r.increments[0], r.increments[1]) for r in results}
             if bins != {((True, 0x90), (True, 0x74))}:
                 failures.append('hist events leave the target bins')
+
+        if name == 'saturate':
+            preload, images = saturate_counts(os.path.join(args.out, name), results)
+            failures += saturate_failures(results, preload, images)
 
         if name == 'sweep':
             failures += sweep_failures(config, events)
