@@ -344,9 +344,13 @@ parameter of the event.
 
 Histogram h (0 to 7) counts, for every evaluated event in which gate
 HIST_CFG(h).gate passes, one event in bin {~P[15], P[14:8]} of parameter
-HIST_CFG(h).param, when HIST_CFG(h).enable is 1. A bin holds a 32-bit count
-that wraps. Histograms 2b and 2b + 1 share bank b. An aborted event counts
-in no histogram.
+HIST_CFG(h).param, when HIST_CFG(h).enable is 1. A bin holds a 32-bit count,
+which from release 1.1 stops at 0xFFFFFFFF (release 1.0 wraps to 0). An
+increment of a bin at 0xFFFFFFFF leaves it unchanged in either histogram of
+a bank, also when increments of that bin are applied on consecutive cycles,
+and only a clear returns the bin to 0, from which it counts again.
+Histograms 2b and 2b + 1 share bank b. An aborted event counts in no
+histogram.
 
 Host reads and clears and the increments of a bank are applied strictly in
 the order in which they reach the bank. A HIST_CLEAR write clears each
