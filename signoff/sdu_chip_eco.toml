@@ -26,4 +26,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The histogram banks' model loads the saturate run's preloaded bins
+model = ["$results/src/tb/sdu_hist_sram_model.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
