@@ -8,7 +8,8 @@ Findings C1 to C5 come from a second review of the plan made after the
 interface specification was written. Findings L1 and L2 come from the first
 full sign-off runs of the layout, and L1 changed the floorplan. Findings S1
 to S4 come from the closing sign-off run signoff_full4, and S5 and S6 from
-the release runs. The findings are
+the release runs. Finding E1 is the functional change of release 1.1, made
+as an ECO on the routed 1.0 chip. The findings are
 listed below with the test or run that covers each one. Status figures are
 from the release run signoff_release2 (sources of commit 8e60e9f) unless another run is
 named.
@@ -315,3 +316,24 @@ named.
      - check_clock, with a bad SPEF that lacks one clock net
      - passes: the bad SPEF fails the check; on signoff_release2 every
        loaded net is annotated and the check passes as in R8 and L2
+   * - E1 A full histogram bin wraps to a small count
+     - At the rated interval of 448 core cycles the chip sends about 268,000
+       sort words a second, so a bin that takes most events of a long
+       acquisition passes 2^32 after about 4.5 hours and then reads as a
+       small count. In release 1.0 a bin at 0xFFFFFFFD reads 1 after four
+       increments.
+     - Medium
+     - Saturating increment in each histogram bank, release 1.1 (RTL patch
+       eco/rtl.patch): a count of 0xFFFFFFFF holds, with the all-ones test
+       taken from the memory read and from both stages of the write history
+       (interface specification, section 6.6).
+     - +test=saturate of the ECO configuration: bins preloaded near the
+       limit through the testbench's model of the histogram SRAM cross it
+       through a memory read in both histograms of every bank, and through
+       the one-cycle and two-cycle write history in the even histograms,
+       beside a neighbouring bin that counts on, and a clear after which
+       the bins count from 0 again; also in gatesim on both netlists of the
+       ECO configuration
+     - pending the 1.1 release run; on the RTL the run fails with release
+       1.0 (the bin reads 1) and passes with the patch, beside the other
+       eleven runs
