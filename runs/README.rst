@@ -46,6 +46,7 @@ Area is the standard-cell area, buffers and ties included.
    signoff_release         sign-off   0.126     0.000      0.079      0         0    1,188,120
    signoff_release2        sign-off   0.139     0.000      0.079      0         0    1,188,250
    signoff_clean_clone     sign-off   0.139     0.000      0.079      0         0    1,188,250
+   rtl_patience            sign-off   0.139     0.000      0.079      0         0    1,188,250
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area

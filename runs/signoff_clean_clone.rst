@@ -131,19 +131,20 @@ run that tests the fix are listed below.
    ==========================  ========  =====  ==================  =============
    full sign-off, this run     4         8      optimised           fail, 5,996 s
    alone, same results         --        4      as written (slang)  pass, 139 s
-   rtl_patience, 1.0 database  16        --     --                  in progress
+   rtl_patience, 1.0 database  16        8      as written (slang)  pass, 5,741 s
    ==========================  ========  =====  ==================  =============
 
 Run rtl_patience, a full sign-off of the 1.0 database with patience 16,
-is in progress, and its result will be recorded in runs/rtl_patience.rst.
+passed the rtl check within the full run, with the reading as written
+ending 58 minutes after the check's start (runs/rtl_patience.rst).
 
 5 Not checked or open
 =====================
 
 What is open or was not checked is listed below.
 
-* rtl: failed in the full run and passed alone. The fix has not yet been
-  through a full run (rtl_patience in progress).
+* rtl: failed in the full run and passed alone. With the fix it passed
+  within the full run rtl_patience.
 * That the time-out counts from the check's start, queue included, is
   concluded from the times in the check's folders. The check's own lines
   give no reason for the fallback.
