@@ -11,11 +11,11 @@ ECO_STAMPS   := $(ECO_BUILD)/stamps
 ECO_LOGS     := $(ECO_BUILD)/logs
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_RUNS     := $(addprefix --run ,$(ECO_BENCH_RUNS))
 ECO_SIGNOFF  := signoff/$(ECO_DESIGN).toml
 
 # Bench runs that the patched bench adds
 ECO_BENCH_RUNS ?= +test=saturate
+ECO_RUNS     := $(addprefix --run ,$(ECO_BENCH_RUNS))
 
 .PHONY: eco-src eco-synth
 
@@ -46,3 +46,74 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/synth.hash
 	if ! env BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" $(YOSYS) -c $(FLOW)/synth.tcl > $(ECO_LOGS)/1_synth.log 2>&1; then \
 	  tail -25 $(ECO_LOGS)/1_synth.log; exit 1; fi; \
 	echo "eco 1_synth $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/1_synth.time
+
+#--------------------------------------------------------------
+# Cones and the patch stage
+#--------------------------------------------------------------
+# The patch changes s2_value of each histogram bank, which feeds the
+# write-history register w1_value (named read_data after its output) and
+# the SRAM's write data. Their cones are copied; equiv proves the rest.
+ECO_START     := $(BUILD)/6_final.odb
+ECO_ENDPOINTS := 'u_core.u_hbank*.read_data[*]$$_DFF_P_:D' 'u_core.u_hist*.u_macro:B_DIN'
+ECO_LIB       := $(FLOW_LIB) flow/lib/eco.tcl $(SDC_FILES)
+
+.PHONY: eco-cones eco-patch eco-finish
+
+eco-cones:  $(ECO_BUILD)/eco_cones.tcl
+eco-patch:  $(ECO_BUILD)/7_1_patch.odb
+eco-finish: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(FLOW)/eco_netlist.tcl flow/lib/eco_cone.py
+	@mkdir -p $(ECO_LOGS)
+	env BUILD_DIR=$(ECO_BUILD) $(YOSYS) -q -c $(FLOW)/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1
+	python3 -B flow/lib/eco_cone.py --netlist $(ECO_BUILD)/eco_flat.json \
+	  $(addprefix --endpoint ,$(ECO_ENDPOINTS)) --out $@ --summary $(ECO_BUILD)/eco_cones.txt
+	cat $(ECO_BUILD)/eco_cones.txt
+
+$(ECO_STAMPS)/patch.hash: $(ECO_BUILD)/eco_cones.tcl $(ECO_START) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(ECO_START) $(ECO_BUILD)/eco_cones.tcl $(FLOW)/eco_patch.tcl $(ECO_LIB),$(SDC) $(shell openroad -version))
+
+$(ECO_BUILD)/7_1_patch.odb: $(ECO_STAMPS)/patch.hash
+	@mkdir -p $(ECO_LOGS)
+	@echo "eco 7_1_patch: $(OPENROAD) $(FLOW)/eco_patch.tcl"
+	@start=$$(date +%s); \
+	if ! env BUILD_DIR=$(ECO_BUILD) ECO_START=$(ECO_START) ECO_CONES=$(ECO_BUILD)/eco_cones.tcl \
+	    $(OPENROAD) $(FLOW)/eco_patch.tcl > $(ECO_LOGS)/7_1_patch.log 2>&1; then \
+	  tail -25 $(ECO_LOGS)/7_1_patch.log; exit 1; fi; \
+	echo "eco 7_1_patch $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/7_1_patch.time
+	@grep -E "^(eco|route:|timing:|hold)" $(ECO_LOGS)/7_1_patch.log
+
+# Checks, views, GDS, seal ring and fill of the patched chip, as for 1.0
+ECO_FINISH_IN := $(ECO_BUILD)/7_1_patch.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py \
+                 flow/lib/metal_fill.py flow/lib/eco.tcl $(SDC_FILES)
+
+$(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/7_1_patch.odb FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(ECO_FINISH_IN),$(SDC) $(shell openroad -version) $(shell $(KLAYOUT) -v))
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(ECO_STAMPS)/finish.hash
+	@echo "eco 6_final: $(OPENROAD) $(FLOW)/finish.tcl"
+	@start=$$(date +%s); \
+	if ! env BUILD_DIR=$(ECO_BUILD) FINISH_FROM=7_1_patch $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1; then \
+	  tail -25 $(ECO_LOGS)/6_final.log; exit 1; fi; \
+	echo "eco 6_final $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/6_final.time
+	@grep -E "^(finish checks|timing:|gds:)" $(ECO_LOGS)/6_final.log
+
+#--------------------------------------------------------------
+# Sign-off of release 1.1
+#--------------------------------------------------------------
+ECO_SIGNOFF_JOBS := 8
+
+.PHONY: signoff eco-own-checks
+
+eco-own-checks:
+	$(MAKE) -k own-checks CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_DB=$(ECO_BUILD)/6_final.odb \
+	  FINAL_DB=$(ECO_BUILD)/6_final.odb SIGNOFF_IR=build/signoff/$(ECO_DESIGN)/ir \
+	  CHECK_SPEF=build/signoff/$(ECO_DESIGN)/parasitics RESET_RTL="$(ECO_RTL)"
+
+signoff: $(ECO_BUILD)/6_final.gds
+	status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	exit $$status
