@@ -184,6 +184,8 @@ CLOCK_DB    ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb 
 SIGNOFF_IR  ?= build/signoff/$(DESIGN)/ir
 CHECK_SPEF  ?= $(if $(filter %6_final.odb,$(CLOCK_DB)),$(wildcard build/signoff/$(DESIGN)/parasitics))
 CHECK_TOOL  := openroad -exit -no_init -threads 4
+FINAL_DB    ?= $(BUILD)/6_final.odb
+RESET_RTL   ?=
 
 .PHONY: scan-shift reset-x check-clock check-current check-layers check-final own-checks
 
@@ -191,18 +193,18 @@ scan-shift:
 	python3 -B scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(CHECK_DB))
 
 reset-x:
-	scripts/reset_x.sh
+	scripts/reset_x.sh $(RESET_RTL)
 
 check-clock:
 	CHECK_DB=$(CLOCK_DB) CHECK_SPEF=$(CHECK_SPEF) $(CHECK_TOOL) scripts/check_clock.tcl
 
 check-current:
-	python3 -B scripts/check_current.py --database $(BUILD)/6_final.odb --ir $(SIGNOFF_IR)
+	python3 -B scripts/check_current.py --database $(FINAL_DB) --ir $(SIGNOFF_IR)
 
-check-layers: $(BUILD)/6_final.odb
-	python3 -B scripts/check_layers.py $(BUILD)/6_final.def
+check-layers: $(FINAL_DB)
+	python3 -B scripts/check_layers.py $(FINAL_DB:.odb=.def)
 
-check-final: $(BUILD)/6_final.odb
-	CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-final: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 own-checks: scan-shift reset-x check-clock check-current check-layers check-final

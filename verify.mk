@@ -76,11 +76,13 @@ ci-coverage:
 #--------------------------------------------------------------
 # Full sign-off
 #--------------------------------------------------------------
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 
 # Every check of the command, then the project's own checks, from a clean
-# checkout to GDS. It takes hours and runs outside CI.
-signoff: $(BUILD)/6_final.gds
+# checkout to GDS. Each takes hours and runs outside CI. make signoff
+# signs off the chip as it tapes out, release 1.1 (eco.mk); release 1.0
+# keeps its own target.
+signoff-1.0: $(BUILD)/6_final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -552,3 +552,56 @@ sign-off run signoff_full2 reads a die area of 7,246,864 um2.
 
 After freeze an RTL change needs a reason from a report, a review finding
 or a failing test, given in its commit.
+
+12 Release 1.1
+==============
+
+Release 1.1 makes a histogram bin that reaches 0xFFFFFFFF hold there
+(interface specification, section 6.6). The change is made as a
+functional ECO on the routed 1.0 chip, and the frozen sources of 1.0 stay
+as released. The RTL and bench changes are patches in eco/, which make
+applies to a copy of rtl/ and tb/, and signoff/sdu_chip_eco.toml signs off
+the result against the 1.0 final database.
+
+12.1 Change and timing
+----------------------
+
+Stage 2 of each bank computes the new count from the forwarding mux
+(write history one and two cycles old, or the SRAM read register), the
+incrementer and a value mux selected by the operation. The bank's stage-2
+path is the chip's worst setup path in release 1.0 (hbank2, s2_hit_w2 to
+read_data[26], +0.139 ns at slow). The patch takes an all-ones term from
+each of the three sources before the forwarding mux and selects it with
+the same hit flags. The flag then selects between count and count + 1 in
+the value mux. From the hit flags the flag passes a 2-input mux and the
+value mux's select, which runs beside the 32-bit forwarding mux and the
+incrementer and adds no gate in series with them. From the read register
+the 32-input AND (three levels) runs beside the forwarding mux and the
+incrementer's carry chain. What the patch adds to the worst path is the
+later select of the value mux, estimated at under 0.1 ns. The measured
+slack of the changed endpoints is given in section 12.3.
+
+12.2 Cones
+----------
+
+The changed registers and macro inputs follow from the patch. s2_value
+feeds the write-history register w1_value, whose flops the synthesis
+names read_data after their output, and the SRAM's write data B_DIN. The
+fan-in cones of these 256 endpoints (64 a bank) are copied from the
+resynthesized netlist into the database, back to registers, macros and
+ports, whose names match. Everything else keeps its 1.0 logic, and the
+equiv check proves the whole netlist against the resynthesized one. The
+cone sizes below were counted before the ECO ran, on the resynthesized
+netlist and on the 1.0 final database.
+
+.. table:: Cones of the changed endpoints
+
+   ===============================  =========  ==============================
+   Cones                            Cells      Source
+   ===============================  =========  ==============================
+   Resynthesized, 1.1               1,422      355 to 357 a bank, 400 inputs
+   Synthesized 1.0, same endpoints  1,084      271 a bank
+   1.0 final database               1,811      with repair and hold buffers
+   Of those, used only by them      1,762      removed by the ECO
+   Shared with other endpoints      49         kept
+   ===============================  =========  ==============================

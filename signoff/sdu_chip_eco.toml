@@ -30,3 +30,35 @@ name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # The histogram banks' model loads the saturate run's preloaded bins
 model = ["$results/src/tb/sdu_hist_sram_model.v",
          "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+
+#--------------------------------------------------------------
+# Frozen layout
+#--------------------------------------------------------------
+# The ECO starts from the routed 1.0 chip. Logic is not kept, since the
+# change is functional, and every wire is routed again (doc/plan.rst,
+# section 12).
+[frozen]
+start  = "build/sdu_chip/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_core/u_hbank*/_*_", "u_core/u_hbank*/hold*", "u_core/u_hbank*/fanout*",
+          "u_core/u_hbank*/eco_detour_*", "u_core/u_hist*/hold*", "u_core/u_hist*/wire*",
+          "u_core/u_hist*/load_slew*",
+          "u_core/wire14867", "u_core/wire15259", "u_core/wire6983", "u_core/wire7000",
+          "u_core/wire7016", "u_core/wire7018", "u_core/wire7062", "u_core/wire7114",
+          "u_core/wire7162", "u_core/wire7164",
+          "u_core/hold14478", "u_core/hold14663", "u_core/hold14927", "u_core/hold14975",
+          "u_core/hold15099"]
+reason = "the cells of the old cones of the changed registers and SRAM write data are removed, with their repair and hold buffers"
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
