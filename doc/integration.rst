@@ -19,7 +19,10 @@ Figures that were measured name the run that made them. Run signoff_release2
 is the full sign-off of release 1.0, from the sources of commit 8e60e9f. It
 rebuilt the last-fix and finish stages on the earlier stages of run
 signoff_release, which had built every stage in a fresh clone from the same
-inputs.
+inputs. Every view, table and picture of this datasheet belongs to release
+1.0. Release 1.1 changes the histogram banks' logic alone (saturating bins)
+and keeps the pads, pins and outline, and its views replace these once its
+release run has been made.
 
 2 Die and pad ring
 ==================
