@@ -94,8 +94,8 @@ ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl flow/lib/clock.t
                flow/lib/eco.tcl flow/lib/eco_route.tcl $(SDC_FILES)
 FIX_IN      := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/eco_fix.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/skew.tcl \
                flow/lib/eco_route.tcl $(SDC_FILES)
-FINISH_IN   := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py flow/lib/metal_fill.py \
-               flow/lib/eco.tcl $(SDC_FILES)
+FINISH_IN   := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
+GDS_IN      := $(BUILD)/6_final.odb $(FLOW_LIB) $(FLOW)/gds.tcl flow/lib/stream.py flow/lib/metal_fill.py
 
 cts:     $(BUILD)/4_cts.odb
 route:   $(BUILD)/5_route.odb
@@ -117,7 +117,10 @@ $(STAMPS)/fix.hash: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$(FIX_IN),$(SDC) $(shell openroad -version))
 
 $(STAMPS)/finish.hash: $(BUILD)/5_3_fix.odb FORCE
-	$(call stamp,$(FINISH_IN),$(SDC) $(shell openroad -version) $(shell $(KLAYOUT) -v))
+	$(call stamp,$(FINISH_IN),$(SDC) $(shell openroad -version))
+
+$(STAMPS)/gds.hash: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(GDS_IN),$(shell openroad -version) $(shell $(KLAYOUT) -v))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,4_cts,$(OPENROAD) $(FLOW)/clock.tcl)
@@ -139,9 +142,15 @@ $(BUILD)/5_3_fix.odb: $(STAMPS)/fix.hash
 	$(call run_stage,5_3_fix,$(OPENROAD) $(FLOW)/eco_fix.tcl)
 	@grep -E "^(eco|route:|timing:|hold|clock 5_3_fix)" $(LOGS)/5_3_fix.log
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(STAMPS)/finish.hash
+$(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	$(call run_stage,6_final,env FINISH_FROM=5_3_fix $(OPENROAD) $(FLOW)/finish.tcl)
-	@grep -E "^(finish checks|timing:|gds:)" $(LOGS)/6_final.log
+	@grep -E "^(finish checks|timing:)" $(LOGS)/6_final.log
+
+# The GDS is a stage of its own, so that the ECO of release 1.1 starts
+# from the final database without waiting for it.
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(call run_stage,6_gds,$(OPENROAD) $(FLOW)/gds.tcl)
+	@grep -E "^gds:" $(LOGS)/6_gds.log
 
 #--------------------------------------------------------------
 # Checks and pictures

@@ -57,11 +57,12 @@ ECO_START     := $(BUILD)/6_final.odb
 ECO_ENDPOINTS := 'u_core.u_hbank*.read_data[*]$$_DFF_P_:D' 'u_core.u_hist*.u_macro:B_DIN'
 ECO_LIB       := $(FLOW_LIB) flow/lib/eco.tcl $(SDC_FILES)
 
-.PHONY: eco-cones eco-patch eco-finish
+.PHONY: eco-cones eco-patch eco-finish eco-gds
 
 eco-cones:  $(ECO_BUILD)/eco_cones.tcl
 eco-patch:  $(ECO_BUILD)/7_1_patch.odb
 eco-finish: $(ECO_BUILD)/6_final.odb
+eco-gds:    $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(FLOW)/eco_netlist.tcl flow/lib/eco_cone.py
 	@mkdir -p $(ECO_LOGS)
@@ -85,35 +86,63 @@ $(ECO_BUILD)/7_1_patch.odb: $(ECO_STAMPS)/patch.hash
 	@grep -E "^(eco|route:|timing:|hold)" $(ECO_LOGS)/7_1_patch.log
 
 # Checks, views, GDS, seal ring and fill of the patched chip, as for 1.0
-ECO_FINISH_IN := $(ECO_BUILD)/7_1_patch.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/stream.py \
-                 flow/lib/metal_fill.py flow/lib/eco.tcl $(SDC_FILES)
+ECO_FINISH_IN := $(ECO_BUILD)/7_1_patch.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
+ECO_GDS_IN    := $(ECO_BUILD)/6_final.odb $(FLOW_LIB) $(FLOW)/gds.tcl flow/lib/stream.py flow/lib/metal_fill.py
 
 $(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/7_1_patch.odb FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call stamp,$(ECO_FINISH_IN),$(SDC) $(shell openroad -version) $(shell $(KLAYOUT) -v))
+	$(call stamp,$(ECO_FINISH_IN),$(SDC) $(shell openroad -version))
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(ECO_STAMPS)/finish.hash
+$(ECO_STAMPS)/gds.hash: $(ECO_BUILD)/6_final.odb FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$(ECO_GDS_IN),$(shell openroad -version) $(shell $(KLAYOUT) -v))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/finish.hash
 	@echo "eco 6_final: $(OPENROAD) $(FLOW)/finish.tcl"
 	@start=$$(date +%s); \
 	if ! env BUILD_DIR=$(ECO_BUILD) FINISH_FROM=7_1_patch $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1; then \
 	  tail -25 $(ECO_LOGS)/6_final.log; exit 1; fi; \
 	echo "eco 6_final $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/6_final.time
-	@grep -E "^(finish checks|timing:|gds:)" $(ECO_LOGS)/6_final.log
+	@grep -E "^(finish checks|timing:|hold|clock)" $(ECO_LOGS)/6_final.log
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds.hash
+	@echo "eco 6_gds: $(OPENROAD) $(FLOW)/gds.tcl"
+	@start=$$(date +%s); \
+	if ! env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) $(FLOW)/gds.tcl > $(ECO_LOGS)/6_gds.log 2>&1; then \
+	  tail -25 $(ECO_LOGS)/6_gds.log; exit 1; fi; \
+	echo "eco 6_gds $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/6_gds.time
 
 #--------------------------------------------------------------
 # Sign-off of release 1.1
 #--------------------------------------------------------------
 ECO_SIGNOFF_JOBS := 8
 
-.PHONY: signoff eco-own-checks
+.PHONY: signoff eco-own-checks eco-own-early eco-own-late
 
-eco-own-checks:
-	$(MAKE) -k own-checks CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_DB=$(ECO_BUILD)/6_final.odb \
-	  FINAL_DB=$(ECO_BUILD)/6_final.odb SIGNOFF_IR=build/signoff/$(ECO_DESIGN)/ir \
-	  CHECK_SPEF=build/signoff/$(ECO_DESIGN)/parasitics RESET_RTL="$(ECO_RTL)"
+ECO_OWN := CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_DB=$(ECO_BUILD)/6_final.odb \
+           FINAL_DB=$(ECO_BUILD)/6_final.odb SIGNOFF_IR=build/signoff/$(ECO_DESIGN)/ir \
+           CHECK_SPEF=build/signoff/$(ECO_DESIGN)/parasitics RESET_RTL="$(ECO_RTL)"
 
+# Scan shift, reset, layers and floorplan targets need the database
+# alone; the clock and current checks read sign-off's parasitics and IR.
+eco-own-early:
+	$(MAKE) -k scan-shift reset-x check-layers check-final $(ECO_OWN)
+
+eco-own-late:
+	$(MAKE) -k check-clock check-current $(ECO_OWN)
+
+eco-own-checks: eco-own-early eco-own-late
+
+# The own checks that need no sign-off output run beside it. The run
+# goes to the background in a line of its own, since make -n executes
+# every line that holds $(MAKE).
 signoff: $(ECO_BUILD)/6_final.gds
-	status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --record || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
-	exit $$status
+	@mkdir -p $(ECO_LOGS)
+	@rm -f $(ECO_LOGS)/signoff.status $(ECO_LOGS)/own.status
+	( $(SIGNOFF) run $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --record > $(ECO_LOGS)/signoff.log 2>&1; \
+	  echo $$? > $(ECO_LOGS)/signoff.status ) &
+	$(MAKE) -k eco-own-early || echo 1 > $(ECO_LOGS)/own.status
+	while [ ! -f $(ECO_LOGS)/signoff.status ]; do sleep 30; done
+	cat $(ECO_LOGS)/signoff.log
+	$(MAKE) -k eco-own-late || echo 1 > $(ECO_LOGS)/own.status
+	test "$$(cat $(ECO_LOGS)/signoff.status)" = 0 && test ! -f $(ECO_LOGS)/own.status

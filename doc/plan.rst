@@ -605,3 +605,67 @@ netlist and on the 1.0 final database.
    Of those, used only by them      1,762      removed by the ECO
    Shared with other endpoints      49         kept
    ===============================  =========  ==============================
+
+12.3 Stage and targets
+----------------------
+
+The patch stage removes the old cones, places the new cells beside their
+banks with every start cell locked, repairs slew, capacitance and hold
+on global-route parasitics with every other start cell and net held,
+and routes. The router misreads the kept 1.0 wiring of this database
+(run eco_patch_first), so every wire is routed again along the kept
+global routes, and only the changed nets get new global routes. A second
+round then repairs setup and hold on the corner parasitics that sign-off
+uses, in the same session, where the router keeps its own wires and
+routes only the changed nets again. The clock tree is not rebuilt.
+
+The frozen figures are bounded as goals in signoff/sdu_chip_eco.toml.
+The bounds below were derived from the cone counts of section 12.2
+before the stage first ran. Repair grows a cone: the old cones hold
+1,762 cells in the final database against 1,084 synthesized, 1.63 times
+as many, and the same growth is allowed for the new cones and their
+nets.
+
+.. table:: Goals of the ECO
+
+   =============  ======  ==============================================
+   Figure         Bound   Derivation
+   =============  ======  ==============================================
+   cells_added    2,318   1,422 cone cells x 1.63
+   cells_removed  1,762   old cone cells only for the changed endpoints
+   nets_rerouted  2,970   1,422 cone nets and 400 input nets, x 1.63
+   cells_moved    0       every start cell is locked
+   =============  ======  ==============================================
+
+The nets_rerouted bound assumes that only the cones' nets are routed
+again. Since every wire is routed again, the first run changed the wires
+of 21,093 nets, and that goal is expected to fail for the router's cause.
+
+12.4 Release run
+----------------
+
+Release 1.1 is one make signoff in a fresh clone, with build/ linked to
+an empty folder. It builds the 1.0 stages on 8 threads, the ECO and its
+GDS, signs off signoff/sdu_chip_eco.toml with 8 jobs and runs the own
+checks on the ECO database. The 1.0 GDS is a stage of its own, which the
+ECO does not wait for and make signoff does not build. The times below
+are those of the 1.0 release runs and of the ECO's first runs.
+
+.. table:: Time budget of the release run
+
+   ==================================  ========  ======================
+   Step                                Time      Source
+   ==================================  ========  ======================
+   1.0 synthesis to last fix           2.3 h     signoff_release stages
+   1.0 final database, without GDS     0.1 h     finish stage less GDS
+   ECO synthesis, cones, patch stage   1.2 h     eco_patch_first
+   ECO final database and GDS          0.6 h     1.0 finish stage
+   Sign-off, DRC the longest check     1.9 h     signoff_release2
+   Own checks                          0.2 h     signoff_release2
+   Total                               6.3 h
+   ==================================  ========  ======================
+
+The total is over the six hours that a session allows before it must
+land, so the release run has to start at the beginning of a session
+with nothing else on the machine, and its records are written while the
+sign-off runs.

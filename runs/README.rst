@@ -47,6 +47,8 @@ Area is the standard-cell area, buffers and ties included.
    signoff_release2        sign-off   0.139     0.000      0.079      0         0    1,188,250
    signoff_clean_clone     sign-off   0.139     0.000      0.079      0         0    1,188,250
    rtl_patience            sign-off   0.139     0.000      0.079      0         0    1,188,250
+   eco_patch_first         eco        -0.456    -0.533     -0.143     0         0    --
+   eco_patch_first, lock   eco        -0.342    -0.385     -0.149     0         0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -109,3 +111,9 @@ read as for signoff_release. Sign-off read SIGNOFF FAIL with electrical
 failing only on its stale pending row, and the check passed alone once
 the row was removed (runs/signoff_release2.rst). The clock check's fix
 and its figures on signoff_release are in runs/check_clock_parasitics.rst.
+
+The eco_patch_first rows are the ECO of release 1.1 on the 1.0 final
+database, extracted by the flow at the slow and fast corners in one
+session. Their hold column gives register and SRAM inputs alone, as from
+the clock stage on. The second row keeps every start cell locked through
+routing, which made the frozen placement check pass.

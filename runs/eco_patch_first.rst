@@ -61,7 +61,8 @@ rounds.
 ==================================
 
 The stage's result was finished (checks, GDS, seal ring, fill) and judged
-with ``signoff run signoff/sdu_chip_eco.toml -j 4 --only frozen,equiv``.
+with ``signoff run signoff/sdu_chip_eco.toml -j 4 --only frozen,equiv``
+(the frozen section as committed, with the goals unbounded).
 
 .. code-block:: text
 
@@ -116,9 +117,63 @@ Three misses remain, each with a cause:
   The hold repair reported RSZ-0064 and inserted 15 buffers, since each
   such pin also ends the stage's longest setup path.
 
-4 Open
+4 Second complete run
+=====================
+
+The second complete run kept every start cell locked through routing and
+antenna repair, and added a second repair round on extracted parasitics
+after the first routing. Its first routing ended with 0 router markers
+and 0 antenna violations after two antenna rounds. The second round
+stopped at its first setup repair:
+
+.. code-block:: text
+
+   timing: wns -0.342 tns -0.385 hold -2.369 (report build/sdu_chip_eco/reports/7_1_patch_routed.timing.rpt)
+   hold 7_1_patch_routed: registers -0.149 ns, 24 failing
+   eco routed: changed endpoints setup -0.043 ns, hold -0.149 ns (slow and fast)
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [ERROR EST-0104] inconsistent parasitics state
+
+The parasitics of the global-route estimate from the first repair and
+the extracted ones read for the second are not accepted together in one
+session. The database saved after the first routing was finished (checks
+and views, without GDS) and judged with ``--only frozen,equiv``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 39 s
+   PASS  frozen       7 of 7 items passed, 72 s
+
+The frozen figures against the goals of the plan (section 12.3) are
+listed below.
+
+.. table:: Frozen figures of the second complete run
+
+   =============  ======  ======  ====================================
+   Figure         Value   Goal    Note
+   =============  ======  ======  ====================================
+   cells_added    1,646   2,318   met
+   cells_removed  1,762   1,762   met
+   cells_resized  0       --
+   cells_moved    0       0       met
+   nets_rerouted  20,500  2,970   missed, every wire routed again
+   =============  ======  ======  ====================================
+
+The flow's own timing is the same as in the first complete run, with the
+setup miss of the unchanged BIST path at -0.342 ns, the changed endpoint
+u_core/u_hbank1/read_data[25] at -0.043 ns and hold misses down to
+-0.149 ns at 24 SRAM write-data pins. The goals were set in the
+configuration without their bounds in these runs, so sign-off's goals
+check did not judge them.
+
+5 Open
 ======
 
-The setup miss on unchanged logic is a consequence of routing every wire
-again. Sign-off's own timing, DRC, LVS and the other checks were not run
-on this result.
+* Setup on unchanged logic: routing every wire again changed the wires
+  of the BIST comparator path by enough to miss by 0.34 to 0.46 ns. A
+  repair of it needs buffers on start nets, which the stage holds.
+* Setup and hold of the changed cones need the second repair round,
+  which stops with EST-0104.
+* nets_rerouted is over its goal for the router's cause.
+* Sign-off's timing, DRC, LVS and the other checks were not run on either
+  result, and the own checks were not run on an ECO database.

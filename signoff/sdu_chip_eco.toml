@@ -50,14 +50,18 @@ except = ["u_core/u_hbank*/_*_", "u_core/u_hbank*/hold*", "u_core/u_hbank*/fanou
           "u_core/hold15099"]
 reason = "the cells of the old cones of the changed registers and SRAM write data are removed, with their repair and hold buffers"
 
+# Bounds from the cone counts before the ECO ran (doc/plan.rst, 12.3)
 [[goal]]
 figure = "cells_added"
+max    = 2318
 
 [[goal]]
 figure = "cells_removed"
+max    = 1762
 
 [[goal]]
 figure = "nets_rerouted"
+max    = 2970
 
 [[goal]]
 figure = "cells_moved"
