@@ -617,7 +617,9 @@ and routes. The router misreads the kept 1.0 wiring of this database
 global routes, and only the changed nets get new global routes. A second
 round then repairs setup and hold on the corner parasitics that sign-off
 uses, in the same session, where the router keeps its own wires and
-routes only the changed nets again. The clock tree is not rebuilt.
+routes only the changed nets again. The clock tree is not rebuilt. In
+the runs so far that round stops at its first setup repair with EST-0104
+(run eco_patch_first).
 
 The frozen figures are bounded as goals in signoff/sdu_chip_eco.toml.
 The bounds below were derived from the cone counts of section 12.2

@@ -134,9 +134,11 @@ stopped at its first setup repair:
    [INFO RSZ-0094] Found 3 endpoints with setup violations.
    [ERROR EST-0104] inconsistent parasitics state
 
-The parasitics of the global-route estimate from the first repair and
-the extracted ones read for the second are not accepted together in one
-session. The database saved after the first routing was finished (checks
+A third run with a placement estimate set before the extraction stopped
+at the same place with the same error, with the same figures up to it.
+The cause is not found: the 1.0 repair stages run the same sequence of
+extraction, incremental global route and repair without it, but they make
+no global-route estimate earlier in the session. The database saved after the first routing was finished (checks
 and views, without GDS) and judged with ``--only frozen,equiv``:
 
 .. code-block:: text
@@ -173,7 +175,7 @@ check did not judge them.
   of the BIST comparator path by enough to miss by 0.34 to 0.46 ns. A
   repair of it needs buffers on start nets, which the stage holds.
 * Setup and hold of the changed cones need the second repair round,
-  which stops with EST-0104.
+  which stops with EST-0104, so make eco-patch fails at that point.
 * nets_rerouted is over its goal for the router's cause.
 * Sign-off's timing, DRC, LVS and the other checks were not run on either
   result, and the own checks were not run on an ECO database.

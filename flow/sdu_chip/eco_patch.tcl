@@ -494,10 +494,8 @@ flow_save $stage
 # round repairs setup and hold on sign-off's corner parasitics and routes
 # the changed nets again in this session, where the router keeps its own
 # wires.
-# Parasitics of changed nets follow placement from here on: with the
-# global-route estimate of the first repair still in force, the setup
-# repair below stopped with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -placement
+# The setup repair below stops with EST-0104 (inconsistent parasitics
+# state), with or without a placement estimate before the extraction.
 eco_read_corners ${stage}_routed
 flow_report_timing ${stage}_routed extracted
 flow_report_register_hold ${stage}_routed
