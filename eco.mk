@@ -91,34 +91,19 @@ $(ECO_BUILD)/$(1).odb: $(ECO_STAMPS)/$(1).hash
 endef
 
 ECO_ENV   := env BUILD_DIR=$(ECO_BUILD) ECO_CONES=$(ECO_BUILD)/eco_cones.tcl
-ECO_ROUTE_IN := $(FLOW)/eco_scratch.tcl $(FLOW)/eco_assemble.tcl flow/lib/eco_splice.py $(FLOW_LIB)
-
-# Routing of the nets that a stage left without wires, the others held.
-# Held nets near the markers of a run are freed in the next, and the
-# nets near the markers that the last run left are freed in the next
-# routing stage.
-# $(1) stage that wrote the input, $(2) stage saved, $(3) nets to free
-eco_route_cmd = rm -f $(ECO_BUILD)/$(1)_free.txt && \
-	$(if $(3),cat $(3) > $(ECO_BUILD)/$(1)_free.txt && echo >> $(ECO_BUILD)/$(1)_free.txt && ,)\
-	for last in "" "" 1; do \
-	  $(ECO_ENV) ECO_ROUTE=$(1) $$$${last:+ECO_ROUTE_LAST=1} $(OPENROAD) $(FLOW)/eco_scratch.tcl || exit 1; \
-	  test -s $(ECO_BUILD)/$(1)_again.txt || break; \
-	  cat $(ECO_BUILD)/$(1)_again.txt >> $(ECO_BUILD)/$(1)_free.txt; echo >> $(ECO_BUILD)/$(1)_free.txt; \
-	done && \
-	python3 -B flow/lib/eco_splice.py --input $(ECO_BUILD)/$(1)_in.def \
-	  --routed $(ECO_BUILD)/$(1)_routed.def --held $(ECO_BUILD)/$(1)_held.txt --out $(ECO_BUILD)/$(1)_wires.tcl && \
-	$(ECO_ENV) ECO_ROUTE=$(1) ECO_OUT=$(2) $(OPENROAD) $(FLOW)/eco_assemble.tcl
+ECO_ROUTE_IN := $(FLOW)/eco_inplace.tcl $(FLOW_LIB) flow/lib/eco_round.tcl
 
 # Old cones out, new cones in, placed, first repair on global routes
-$(eval $(call eco_stage,7_1_patch,$(ECO_START) $(ECO_BUILD)/eco_cones.tcl $(FLOW)/eco_patch.tcl $(ECO_LIB) flow/lib/eco_route.tcl,\
+$(eval $(call eco_stage,7_1_patch,$(ECO_START) $(ECO_BUILD)/eco_cones.tcl $(FLOW)/eco_patch.tcl $(ECO_LIB),\
   $(ECO_ENV) ECO_START=$(ECO_START) $(OPENROAD) $(FLOW)/eco_patch.tcl,eco|timing:|hold))
+# The nets without wires routed in the patched database
 $(eval $(call eco_stage,7_2_route,$(ECO_BUILD)/7_1_patch.odb $(ECO_ROUTE_IN),\
-  $(call eco_route_cmd,7_1_patch,7_2_route),eco|route:))
+  $(ECO_ENV) ECO_FROM=7_1_patch ECO_STAGE=7_2_route $(OPENROAD) $(FLOW)/eco_inplace.tcl,eco|route:))
 # Repair on extracted parasitics, then the changed nets routed again
-$(eval $(call eco_stage,7_3_repair,$(ECO_BUILD)/7_2_route.odb $(FLOW)/eco_repair.tcl $(FLOW)/eco_extract.tcl $(ECO_LIB) flow/lib/eco_route.tcl,\
+$(eval $(call eco_stage,7_3_repair,$(ECO_BUILD)/7_2_route.odb $(FLOW)/eco_repair.tcl $(FLOW)/eco_extract.tcl $(ECO_LIB),\
   $(ECO_ENV) ECO_FROM=7_2_route ECO_STAGE=7_3_repair $(OPENROAD) $(FLOW)/eco_repair.tcl,eco|timing:|hold))
 $(eval $(call eco_stage,7_4_route,$(ECO_BUILD)/7_3_repair.odb $(ECO_ROUTE_IN),\
-  $(call eco_route_cmd,7_3_repair,7_4_route,$(ECO_BUILD)/7_1_patch_near.txt),eco|route:))
+  $(ECO_ENV) ECO_FROM=7_3_repair ECO_STAGE=7_4_route $(OPENROAD) $(FLOW)/eco_inplace.tcl,eco|route:))
 
 # Checks, views, GDS, seal ring and fill of the patched chip, as for 1.0
 ECO_FINISH_IN := $(ECO_BUILD)/7_4_route.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)

@@ -117,3 +117,78 @@ proc eco_unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
+
+#--------------------------------------------------------------
+# Held clock nets
+#--------------------------------------------------------------
+# Segments and vias of a net's wire as the path iterator gives them, each
+# as {layer via x1 y1 x2 y2}: via is NULL for a segment, and layer is the
+# via's bottom layer.
+proc eco_wire_shapes {net} {
+  set result {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set via NULL
+        set layer [$shape getTechLayer]
+      }
+      lappend result [list $layer $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $result
+}
+
+# Each routed net with a non-default rule gets its shapes as special
+# wiring, and its wire is detached and kept; the router then neither
+# moves nor routes it. Returns {net wire ...} for eco_release_ndr_nets.
+proc eco_hold_ndr_nets {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [eco_wire_shapes $net] {
+      lassign $shape layer via x1 y1 x2 y2
+      if {$via ne "NULL"} {
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {$x1 - [$box xMin]}] [expr {$y1 - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set wire [$net getWire]
+    $wire detach
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+
+# The held nets get their own wires back
+proc eco_release_ndr_nets {held} {
+  foreach {net wire} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "held net [$net getName] was routed"
+    }
+    $wire attach $net
+  }
+}

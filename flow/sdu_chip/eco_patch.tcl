@@ -5,7 +5,6 @@ source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_round.tcl
-source flow/lib/eco_route.tcl
 set_thread_count $flow_threads
 file mkdir $report_dir
 
@@ -376,12 +375,11 @@ flow_report_timing ${stage}_repair global_routing
 flow_report_register_hold ${stage}_repair
 
 # Wires of every net that the edit or the repair touched are removed.
-# The other nets keep their 1.0 wiring, which the routing stage holds
-# while it routes these (flow/sdu_chip/eco_scratch.tcl).
+# The other nets keep their 1.0 wiring, and the routing stage routes
+# these from their global routes around it (flow/sdu_chip/eco_inplace.tcl).
 set unrouted [eco_unroute_changed $cells_before $nets_before]
 puts "eco: $unrouted nets unrouted for the routing stage"
 flow_save $stage
-eco_route_input $stage
 
 # Start cells and the nets and cells that later repair rounds may change
 eco_write_list $build_dir/eco_start_cells.txt [dict keys $cells_before]

@@ -8,12 +8,12 @@
 # and hold on the cones' nets and cells, with every other start cell and
 # net held. Its parasitics come from extraction alone: a global-route
 # estimate in the same session stopped the repair with EST-0104.
-# Changed nets lose their wires for the next routing stage.
+# Changed nets lose their wires and get global routes for the next
+# routing stage.
 source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_round.tcl
-source flow/lib/eco_route.tcl
 set_thread_count $flow_threads
 file mkdir $report_dir
 
@@ -59,12 +59,39 @@ set free_nets   [eco_read_list $build_dir/eco_free_nets.txt]
 set free_cells  [eco_read_list $build_dir/eco_free_cells.txt]
 set start_nets  [eco_read_list $build_dir/eco_start_nets.txt]
 
+# Unchanged paths that miss setup on the routed patch (the router moves
+# neighbours of the changed nets) get their nets freed for buffering.
+# Their cells stay held: a start cell that took another size would
+# overlap its locked neighbours.
+proc eco_failing_nets {margin} {
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return $nets
+}
+set path_nets [eco_failing_nets 0.05]
+set free_nets [dict merge $free_nets $path_nets]
+puts "eco: [dict size $path_nets] nets of paths under 0.05 ns freed for buffering"
+
+# Slew and capacitance first, then setup and hold, then slew again where
+# hold delay cells drive SRAM inputs. The changed nets get new global
+# routes for the routing stage.
 set cells_before [eco_cells]
 set nets_before  [eco_nets]
 remove_fillers
+global_route -start_incremental
 set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
 set locked [eco_lock_start $start_cells]
 detailed_placement
@@ -73,6 +100,6 @@ check_placement -verbose
 puts "eco: [eco_count_changed $cells_before] cells added or resized by the repair round"
 
 set unrouted [eco_unroute_changed $cells_before $nets_before]
+global_route -end_incremental
 puts "eco: $unrouted nets unrouted for the routing stage"
 flow_save $stage
-eco_route_input $stage
