@@ -155,11 +155,12 @@ eco-own-checks: eco-own-early eco-own-late
 
 # The own checks that need no sign-off output run beside it. The run
 # goes to the background in a line of its own, since make -n executes
-# every line that holds $(MAKE).
+# every line that holds $(MAKE). Its subshell clears -e, or a failing
+# sign-off would leave no status and the wait below would never end.
 signoff: $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(ECO_LOGS)
 	@rm -f $(ECO_LOGS)/signoff.status $(ECO_LOGS)/own.status
-	( $(SIGNOFF) run $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --record > $(ECO_LOGS)/signoff.log 2>&1; \
+	( set +e; $(SIGNOFF) run $(ECO_SIGNOFF) -j $(ECO_SIGNOFF_JOBS) --record > $(ECO_LOGS)/signoff.log 2>&1; \
 	  echo $$? > $(ECO_LOGS)/signoff.status ) &
 	$(MAKE) -k eco-own-early || echo 1 > $(ECO_LOGS)/own.status
 	while [ ! -f $(ECO_LOGS)/signoff.status ]; do sleep 30; done

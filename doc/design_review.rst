@@ -336,6 +336,8 @@ named.
        ECO configuration
      - pending the 1.1 release run; on the RTL the run fails with release
        1.0 (the bin reads 1) and passes with the patch, beside the other
-       eleven runs; the ECO database of run eco_route_held is proved equal
-       to the resynthesized patch (equiv 6 of 6), and gatesim has not run
-       on it
+       eleven runs; in the full sign-off of run eco_route_inplace (not a
+       release run) the ECO database is proved equal to the resynthesized
+       patch (equiv 6 of 6) and the saturate run passes in gatesim on the
+       synthesized and final netlists (24 of 24), while setup misses by
+       0.100 ns on an unchanged path

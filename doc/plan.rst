@@ -620,28 +620,29 @@ build/sdu_chip_eco. The table below names them.
    7_1_patch   flow/sdu_chip/eco_patch.tcl     old cones out, new cones in, placement with every
                                                start cell locked, slew, capacitance and hold
                                                repair on global-route parasitics
-   7_2_route   flow/sdu_chip/eco_scratch.tcl,  the changed nets routed with every other wire
-               eco_assemble.tcl                held, fill cells
-   7_3_repair  flow/sdu_chip/eco_repair.tcl    setup and hold repair on extracted parasitics
-                                               with sign-off's corner scaling
+   7_2_route   flow/sdu_chip/eco_inplace.tcl   the nets without wires routed in the patched
+                                               database with every cell locked, antenna
+                                               diodes, fill cells
+   7_3_repair  flow/sdu_chip/eco_repair.tcl    slew, capacitance, setup and hold repair on
+                                               extracted parasitics with sign-off's corner
+                                               scaling, global routes of the changed nets
    7_4_route   as 7_2_route                    the nets of that repair routed
    ==========  ==============================  ==================================================
 
 Both repairs change only the new cells and the cones' nets, their inputs
 included; every other start cell and net is held, and no flop changes
-size. A routing stage writes the patched database as DEF and reads it
-into a scratch database, where every net that keeps its wires becomes
-special, with its shapes as special wiring, and the router routes the
-rest around it. Held nets whose Metal1 or Metal2 shapes pass within
-0.3 um of a pin of a net to route are routed again too, since they block
-its access, and so are held nets within 1 um of a marker that a run
-leaves, in a second and third run of the stage. Clock leaf nets are
-among them: held, they left 132 shorts at the pins of new cells. A freed
-clock net keeps its non-default rule, and the tree's cells stay. The routed nets' paths and the antenna diodes of the scratch run
-are then replayed into the patched database (flow/lib/eco_splice.py,
-flow/sdu_chip/eco_assemble.tcl), whose held nets keep their 1.0 wires
-exactly, and whose module hierarchy, which a database read from DEF
-lacks, the timer needs.
+size. The repair round also frees the nets of unchanged paths that come
+out of the first routing with less than 0.05 ns of setup slack, for
+buffering only, since a start cell that took another size would overlap
+its locked neighbours. A routing stage routes the nets without wires
+from their global routes in the patched database itself. The router
+keeps the other wires where it has room and moves neighbours of the
+changed nets where it needs it, so nets_rerouted counts more nets than
+the stages unrouted. The trunk, branch and tap nets of the clock, which
+carry the double width and spacing rule, are held as special wiring
+during routing and get their own wires back afterwards: routed again in
+place, three of them came out open (runs/eco_route_inplace.rst). The
+clock tree is not rebuilt.
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run
@@ -651,15 +652,7 @@ the patch stage takes its slack before the change from the 1.0 finish
 stage's corner SPEF files, and the repair round extracts in a session of
 its own (flow/sdu_chip/eco_extract.tcl) and repairs there on sign-off's
 corner scaling, without a global-route estimate, which had stopped the
-repair with EST-0104. The clock tree is not rebuilt.
-
-Run eco_route_held showed two limits of the held-wire routing, which
-are open: a held clock net loses its non-default rule in the router's
-view (sign-off found 211 spacing violations and 37 shorts, most against
-clock nets), and the freed nets exceed the nets_rerouted goal. Routing
-in the patched database itself, now that its 1.0 wires are intact,
-routed clean in a test but opened three clock trunk nets
-(runs/eco_route_held.rst, section 6).
+repair with EST-0104.
 
 The frozen figures are bounded as goals in signoff/sdu_chip_eco.toml.
 The bounds below were derived from the cone counts of section 12.2
@@ -680,7 +673,7 @@ nets.
    =============  ======  ==============================================
 
 The nets_rerouted bound assumes that only the cones' nets are routed
-again. It holds no allowance for held nets freed for pin access.
+again. It holds no allowance for the neighbours that the router moves.
 
 12.4 Release run
 ----------------
@@ -690,28 +683,31 @@ an empty folder. It builds the 1.0 stages on 8 threads, the ECO and its
 GDS, signs off signoff/sdu_chip_eco.toml with 8 jobs and runs the own
 checks on the ECO database. The 1.0 GDS is a stage of its own, which the
 ECO does not wait for and make signoff does not build; make signoff-1.0
-builds it and signs off release 1.0, and can run beside the ECO stages.
+builds it and signs off release 1.0.
 The times below are those of the 1.0 release runs and of run
-eco_route_held (section 12.3), whose routing stages ran three times each.
+eco_route_inplace (runs/eco_route_inplace.rst), whose stages ran under
+make with 8 threads and whose sign-off ran with 8 jobs.
 
 .. table:: Time budget of the release run
 
-   ==================================  ========  ======================
+   ==================================  ========  ========================
    Step                                Time      Source
-   ==================================  ========  ======================
+   ==================================  ========  ========================
    1.0 synthesis to last fix           2.3 h     signoff_release stages
    1.0 final database, without GDS     0.1 h     finish stage less GDS
-   ECO synthesis, cones, patch stage   0.1 h     eco_route_held
-   ECO routing, repair, routing        1.2 h     eco_route_held
-   ECO final database and GDS          0.5 h     eco_route_held
-   Sign-off, DRC the longest check     1.9 h     signoff_release2
-   Own checks                          0.2 h     signoff_release2
-   Total                               6.3 h
-   ==================================  ========  ======================
+   ECO synthesis, cones, patch stage   0.1 h     eco_route_inplace
+   ECO routing, repair, routing        0.9 h     eco_route_inplace, 3,102 s
+   ECO final database and GDS          0.5 h     eco_route_inplace, 1,908 s
+   Sign-off, DRC the longest check     1.8 h     eco_route_inplace, 6,557 s
+   Own checks after sign-off           0.1 h     eco_route_inplace
+   Total                               5.8 h
+   ==================================  ========  ========================
 
-The total is over the six hours that a session allows before it must
-land. Sign-off of release 1.0 beside the ECO stages adds no time if it
-ends before the ECO's GDS, but shares the cores. The routing stages are
-the part that can shrink: a first run that frees more held nets near the
-changed pins would save the second and third runs (about 25 minutes a
-stage), at the cost of more rerouted nets.
+The total leaves little of the six hours that a session allows before
+it must land, so nothing else runs beside the release run: in run
+eco_route_inplace, test runs beside the sign-off were followed by the
+rtl check falling back to its optimised reading. Sign-off of release
+1.0 would share the cores with the ECO stages, and runs after the
+release run instead. The routing stages are the part that can shrink: each antenna
+round after detailed routing costs a routing run of its own (two in the
+second routing stage).

@@ -51,6 +51,9 @@ Area is the standard-cell area, buffers and ties included.
    eco_patch_first, lock   eco        -0.342    -0.385     -0.149     0         0    --
    eco_route_held, route   eco        0.083     0.000      -0.165     --        18   --
    eco_route_held, final   eco        -0.430    -0.430     0.031      --        20   --
+   eco_route_inplace, 7_2  eco        -0.060    -0.085     -0.118     --        0    --
+   eco_route_inplace, fin  eco        -0.100    -0.138     0.037      --        0    --
+   eco_route_inplace       sign-off   -0.100    -0.138     0.037      0         0    1,184,070
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -126,3 +129,11 @@ first routing stage, the second the final database after the repair
 round and the second routing stage, both in the flow's extraction at
 slow and fast. Their DRC column is the router's markers after its last
 run, and their hold column the register and SRAM inputs alone.
+
+The eco_route_inplace rows are the ECO with its routing in the patched
+database (runs/eco_route_inplace.rst): the first after the first routing
+stage, the second the final database, both in the flow's extraction at
+slow and fast, and the third the full sign-off of that database, read as
+for signoff_release (SIGNOFF FAIL, 24 checks passed). Their DRC column
+is the router's markers, and for the sign-off row the deck's (3 of 3
+items pass).

@@ -35,8 +35,8 @@ model = ["$results/src/tb/sdu_hist_sram_model.v",
 # Frozen layout
 #--------------------------------------------------------------
 # The ECO starts from the routed 1.0 chip. Logic is not kept, since the
-# change is functional, and every wire is routed again (doc/plan.rst,
-# section 12).
+# change is functional. The changed nets, and the neighbours that the
+# router moves for them, are routed again (doc/plan.rst, section 12.3).
 [frozen]
 start  = "build/sdu_chip/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
