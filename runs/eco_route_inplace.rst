@@ -91,10 +91,10 @@ below shows.
 The repair round had freed the nets of these paths for buffering, but
 the resizer buffered none of them: RSZ-0075 (makeBufferedNet failed) on
 every driver, since the round reads extracted parasitics only and gives
-the resizer no estimate for the nets it would change. Three tests of
-the repair round followed, each on the 7_2_route database of section 2
-in a test folder of its own, with the scripts copied aside and not
-committed. They are listed below.
+the resizer no estimate for the nets it would change. Tests of the
+repair round followed, each on the 7_2_route database of section 2 (m5
+on the final database) in a test folder of its own, with the scripts
+copied aside and not committed. The first three are listed below.
 
 .. table:: Tests of the repair round
 
@@ -132,8 +132,41 @@ cells back to the old size for room) and added 2 buffers and 2 hold
 buffers, with 58 nets to route. The routing took 11 minutes, with 0
 markers and the antenna check clean. The finish stage read setup WNS
 -0.064 ns and register hold +0.031 ns in the flow view, better than the
--0.100 ns of section 2 but still failing. None of the tests m2 to m5
-is committed.
+-0.100 ns of section 2 but still failing.
+
+The 1.0 hold repair had left the A_MEN path with far more hold slack
+than it needs: 0.49 to 1.41 ns at fast at the outputs of its six
+dlygate4sd3 cells (sign-off parasitics of section 4). Test m8 added to
+the repair round of m5 (in place of a third routing stage) a trade of
+such cells on paths under 0.4 ns for the faster and narrower
+dlygate4sd1 or sd2 cell, kept where the hold slack at the cell's output
+stayed above 0.2 ns, before any other repair. Two earlier attempts (m6,
+m7) stopped on a crash in the timer's path properties after a cell
+change, and on paths that they had not collected; they are not counted.
+The outcome is listed below.
+
+.. table:: Test m8
+
+   ================================  ==============================================
+   Step                              Result
+   ================================  ==============================================
+   repair round on 7_2_route         22 of 23 delay cells traded, 4 gates sized up
+                                     (1 back for room), estimated WNS +0.102 ns,
+                                     500 nets to route
+   7_4_route                         0 markers after 9 passes, one antenna round
+                                     (9 nets), 0 markers, antenna check clean
+   finish (flow view)                setup WNS -0.091 ns, TNS -0.172 ns at hbank1
+                                     read_data[27] and [31], cone paths whose launch
+                                     clock arrived 0.2 ns later; register hold
+                                     +0.020 ns; clock insertion up to 3.341 ns and
+                                     skew 0.771 ns at slow (section 2: 3.283, 0.713)
+   ================================  ==============================================
+
+The A_MEN path passed in m8, but the cone paths of hbank1 failed behind
+a later launch clock, and the clock tree's arrivals moved, which the
+frozen clock_tree item and the skew limit do not allow for. The routing
+of each stage moves leaf clock nets and neighbours by more than the
+repair margins, so none of the tests m2 to m8 is committed.
 
 4 Sign-off
 ==========
@@ -238,8 +271,12 @@ checks run with ``make eco-own-late``.
 
 * Setup: the two paths of section 3 miss by 0.100 and 0.038 ns. The
   repair round cannot reach them far enough, because their gates are
-  start cells held in place (tests m2 to m5). Test m5 shows that a
-  further round after the last routing gains 0.036 ns.
+  start cells held in place, and each routing stage moves leaf clock
+  nets and neighbours by up to 0.2 to 0.4 ns (tests m2 to m8). Holding
+  the nets of near-critical paths (m3) stopped the router. The next
+  step is to hold the leaf clock nets and the critical nets through
+  routing with the pins of the changed cells kept clear, so that the
+  repair round's figures survive the routing.
 * Electrical: one SRAM write-data pin at 0.617 ns of slew against
   0.595 ns, after the last routing stage; the repair round's
   repair_design runs before it.
