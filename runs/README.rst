@@ -54,6 +54,9 @@ Area is the standard-cell area, buffers and ties included.
    eco_route_inplace, 7_2  eco        -0.060    -0.085     -0.118     --        0    --
    eco_route_inplace, fin  eco        -0.100    -0.138     0.037      --        0    --
    eco_route_inplace       sign-off   -0.100    -0.138     0.037      0         0    1,184,070
+   eco_route_hold, h1 7_2  eco        -0.069    -0.128     -0.137     --        0    --
+   eco_route_hold, h1 fin  eco        -0.074    -0.074     0.007      --        0    --
+   eco_route_hold, h4 7_2  eco        -0.188    -0.188     -0.114     --        0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -137,3 +140,14 @@ slow and fast, and the third the full sign-off of that database, read as
 for signoff_release (SIGNOFF FAIL, 24 checks passed). Their DRC column
 is the router's markers, and for the sign-off row the deck's (3 of 3
 items pass).
+
+The eco_route_hold rows are tests of routing stages that hold the
+unchanged wires as special wiring (runs/eco_route_hold.rst): h1 after
+its first routing stage and its final database, h4 after its first
+routing stage, all in the flow's extraction at slow and fast, with the
+hold column at register and SRAM inputs and the DRC column the router's
+markers. None of them is committed to the flow.
+
+Run routing_retry (runs/routing_retry.rst) ran the routing check alone
+under signoff 1.6d on the 1.0 final database, for the pending top_layer
+item; it is a sign-off run and has no row above.
