@@ -91,19 +91,33 @@ $(ECO_BUILD)/$(1).odb: $(ECO_STAMPS)/$(1).hash
 endef
 
 ECO_ENV   := env BUILD_DIR=$(ECO_BUILD) ECO_CONES=$(ECO_BUILD)/eco_cones.tcl
-ECO_ROUTE_IN := $(FLOW)/eco_inplace.tcl $(FLOW_LIB) flow/lib/eco_round.tcl
+
+# ECO_VARIANT=held routes with the unchanged wires held and repairs with
+# the delay-cell trade (runs/eco_route_hold.rst); it is not the default.
+ECO_VARIANT ?= inplace
+ifeq ($(ECO_VARIANT),held)
+ECO_ROUTE_SCRIPT  := $(FLOW)/eco_held.tcl
+ECO_REPAIR_SCRIPT := $(FLOW)/eco_repair_trade.tcl
+ECO_ROUTE_IN := $(ECO_ROUTE_SCRIPT) $(FLOW)/eco_access.tcl $(FLOW_LIB) flow/lib/eco_round.tcl flow/lib/eco_hold.tcl
+else ifeq ($(ECO_VARIANT),inplace)
+ECO_ROUTE_SCRIPT  := $(FLOW)/eco_inplace.tcl
+ECO_REPAIR_SCRIPT := $(FLOW)/eco_repair.tcl
+ECO_ROUTE_IN := $(ECO_ROUTE_SCRIPT) $(FLOW_LIB) flow/lib/eco_round.tcl
+else
+$(error ECO_VARIANT is inplace or held, not $(ECO_VARIANT))
+endif
 
 # Old cones out, new cones in, placed, first repair on global routes
 $(eval $(call eco_stage,7_1_patch,$(ECO_START) $(ECO_BUILD)/eco_cones.tcl $(FLOW)/eco_patch.tcl $(ECO_LIB),\
   $(ECO_ENV) ECO_START=$(ECO_START) $(OPENROAD) $(FLOW)/eco_patch.tcl,eco|timing:|hold))
 # The nets without wires routed in the patched database
 $(eval $(call eco_stage,7_2_route,$(ECO_BUILD)/7_1_patch.odb $(ECO_ROUTE_IN),\
-  $(ECO_ENV) ECO_FROM=7_1_patch ECO_STAGE=7_2_route $(OPENROAD) $(FLOW)/eco_inplace.tcl,eco|route:))
+  $(ECO_ENV) ECO_FROM=7_1_patch ECO_STAGE=7_2_route $(OPENROAD) $(ECO_ROUTE_SCRIPT),eco|route:))
 # Repair on extracted parasitics, then the changed nets routed again
-$(eval $(call eco_stage,7_3_repair,$(ECO_BUILD)/7_2_route.odb $(FLOW)/eco_repair.tcl $(FLOW)/eco_extract.tcl $(ECO_LIB),\
-  $(ECO_ENV) ECO_FROM=7_2_route ECO_STAGE=7_3_repair $(OPENROAD) $(FLOW)/eco_repair.tcl,eco|timing:|hold))
+$(eval $(call eco_stage,7_3_repair,$(ECO_BUILD)/7_2_route.odb $(ECO_REPAIR_SCRIPT) $(FLOW)/eco_extract.tcl $(ECO_LIB),\
+  $(ECO_ENV) ECO_FROM=7_2_route ECO_STAGE=7_3_repair $(OPENROAD) $(ECO_REPAIR_SCRIPT),eco|timing:|hold))
 $(eval $(call eco_stage,7_4_route,$(ECO_BUILD)/7_3_repair.odb $(ECO_ROUTE_IN),\
-  $(ECO_ENV) ECO_FROM=7_3_repair ECO_STAGE=7_4_route $(OPENROAD) $(FLOW)/eco_inplace.tcl,eco|route:))
+  $(ECO_ENV) ECO_FROM=7_3_repair ECO_STAGE=7_4_route $(OPENROAD) $(ECO_ROUTE_SCRIPT),eco|route:))
 
 # Checks, views, GDS, seal ring and fill of the patched chip, as for 1.0
 ECO_FINISH_IN := $(ECO_BUILD)/7_4_route.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)

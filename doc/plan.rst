@@ -644,6 +644,15 @@ during routing and get their own wires back afterwards: routed again in
 place, three of them came out open (runs/eco_route_inplace.rst). The
 clock tree is not rebuilt.
 
+The router's moves of unchanged wires beside the changed nets cost
+unchanged paths up to 0.32 ns of setup (runs/eco_route_hold.rst). make
+ECO_VARIANT=held runs a variant of the routing and repair stages that
+holds the unchanged wires in a first routing run and trades surplus
+hold delay cells for faster ones on paths under 0.4 ns. Its test h5
+met setup in the flow's extraction (+0.009 ns) and missed hold by 5 ps
+at one input; the variant has not yet run from the patch stage to the
+end, and the default stages stay as described above.
+
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run
 eco_patch_first extracted the start database in the patch stage, and its

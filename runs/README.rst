@@ -57,6 +57,7 @@ Area is the standard-cell area, buffers and ties included.
    eco_route_hold, h1 7_2  eco        -0.069    -0.128     -0.137     --        0    --
    eco_route_hold, h1 fin  eco        -0.074    -0.074     0.007      --        0    --
    eco_route_hold, h4 7_2  eco        -0.188    -0.188     -0.114     --        0    --
+   eco_route_hold, h5 fin  eco        0.009     0.000      -0.005     --        0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -144,9 +145,11 @@ items pass).
 The eco_route_hold rows are tests of routing stages that hold the
 unchanged wires as special wiring (runs/eco_route_hold.rst): h1 after
 its first routing stage and its final database, h4 after its first
-routing stage, all in the flow's extraction at slow and fast, with the
-hold column at register and SRAM inputs and the DRC column the router's
-markers. None of them is committed to the flow.
+routing stage, and h5 (h1's first routing stage, the repair round with
+the delay-cell trade, held routing) as its final database, all in the
+flow's extraction at slow and fast, with the hold column at register
+and SRAM inputs and the DRC column the router's markers. The default
+stages are unchanged; h5's scripts are the variant ECO_VARIANT=held.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer

@@ -7,7 +7,8 @@ the ECO's final database. This record finds the cause in the router's
 moves of unchanged wires and covers the tests of routing stages that
 hold those wires. All runs used 8 threads and started from the 7_1_patch
 database of run eco_route_inplace, in test folders of their own, with
-the scripts copied aside.
+the scripts copied aside; those of test h5 are committed as a variant
+of the stages (section 4).
 
 1 Cause
 =======
@@ -135,9 +136,61 @@ they were held. nets_rerouted read 5,211 against the bound of 2,970
 (run eco_route_inplace: 4,765). The goals' bench and die figures were
 not measured in this partial run.
 
+4 Repair with margin
+====================
+
+Two more tests followed. Test h5 took the first routing stage of h1
+and ran the repair round of test m8 (run eco_route_inplace, section 3:
+surplus hold delay cells on paths under 0.4 ns traded for faster ones,
+gates of paths under 0.2 ns free to take another size in place,
+placement estimates for the changed nets), then the held routing with
+the clock nets of the double-width rule left without guides, and the
+finish stage. Test h6 held only the clock nets (3,539 nets of signal
+type CLOCK) in the first routing stage, with the same repair round to
+follow. The results are listed below.
+
+.. table:: Tests h5 and h6
+
+   =====  ==========================================  =================================================
+   Test   Step                                        Result
+   =====  ==========================================  =================================================
+   h5     repair round                                18 of 19 delay cells traded, 66 nets and 62 gates
+                                                      freed, 20 start cells sized, none back for room,
+                                                      estimated WNS +0.191 ns, 499 nets to route
+   h5     7_4_route                                   73,273 nets held, 92 markers after the held run,
+                                                      0 after the free run, antenna check clean
+   h5     finish (flow view)                          setup WNS +0.009 ns, TNS 0; register hold
+                                                      -0.005 ns (1 input); clock skew 0.715 ns slow
+                                                      and 0.368 ns fast; the two open clock nets of h1
+                                                      stay, as its first routing stage does
+   h6     7_2_route                                   212 markers after the held run; the free run
+                                                      stayed at 157 to 159 (135 Metal2 shorts), clock
+                                                      wires over the pins of new cells; stopped
+   =====  ==========================================  =================================================
+
+Test h5 is the first final database of the ECO with setup met in the
+flow's extraction, which has equalled sign-off's on every database it
+was compared on (-0.100 in run eco_route_inplace, -0.0736 in h1). Its
+hold misses by 5 ps at one input, and its first routing stage predates
+the fix for the clock nets. Test h6 shows that new cells stand under
+clock wires, so clock nets cannot be held unless the patch stage places
+new cells clear of them.
+
+The scripts of h5 are committed as a variant that the default stages do
+not use: make ECO_VARIANT=held runs flow/sdu_chip/eco_held.tcl for both
+routing stages (with flow/sdu_chip/eco_access.tcl and
+flow/lib/eco_hold.tcl) and flow/sdu_chip/eco_repair_trade.tcl for the
+repair round. The variant as committed has not run from the patch stage
+to the end: its first routing stage differs from h5's in the clock nets'
+guides.
+
+5 Conclusion
+============
+
 Held routing reduces the loss on ack_rdata[29] but does not close
 setup, and the number of moved wires depends on which nets stay free
 rather than on the holding, while the free run moved more nets in all
-than the in-place stage. It is not committed. The wires that move
-are those beside the new cells, which the router must reach, so the
-paths to protect need margin before routing rather than held wires.
+than the in-place stage. The wires that move are those beside the new
+cells, which the router must reach, so the paths to protect need margin
+before routing, as the delay-cell trade of h5 gave them. The default
+stages are unchanged.
