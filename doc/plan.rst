@@ -650,8 +650,9 @@ ECO_VARIANT=held runs a variant of the routing and repair stages that
 holds the unchanged wires in a first routing run and trades surplus
 hold delay cells for faster ones on paths under 0.4 ns. Its test h5
 met setup in the flow's extraction (+0.009 ns) and missed hold by 5 ps
-at one input; the variant has not yet run from the patch stage to the
-end, and the default stages stay as described above.
+at one input. Under make its first routing stage moved 1,566 wires and
+four clock trunk and branch nets, so the variant is not ready for a
+release run, and the default stages stay as described above.
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run

@@ -181,8 +181,18 @@ not use: make ECO_VARIANT=held runs flow/sdu_chip/eco_held.tcl for both
 routing stages (with flow/sdu_chip/eco_access.tcl and
 flow/lib/eco_hold.tcl) and flow/sdu_chip/eco_repair_trade.tcl for the
 repair round. The variant as committed has not run from the patch stage
-to the end: its first routing stage differs from h5's in the clock nets'
-guides.
+to the end. Its first routing stage then ran under make in the
+development build (make eco-route ECO_VARIANT=held with ECO_START at the
+1.0 final database): 1,668 s, 79 markers after the held run, 0 after
+the free run and a first antenna round, 36 and then 0 after a second,
+antenna check clean. It moved the wires of 1,566 of the 73,483 nets
+routed in 7_1_patch (h1: 757), the antenna rounds included. Four of the
+eleven trunk and branch nets of the double-width rule
+(clock_trunk_5_net, clock_trunk_7_net, clock_branch_west_net and
+clock_branch_east_net) have other wires than in 7_1_patch although they
+got no guides back, so the free run still routes them again; whether
+they are open was not checked. The variant is not ready for a release
+run.
 
 5 Conclusion
 ============
