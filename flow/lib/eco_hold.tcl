@@ -102,12 +102,13 @@ proc eco_shape_near {bins bin x1 y1 x2 y2} {
 # nets (DRT-0053). A net with a segment on Metal1 or Metal2, or a via
 # from them, near a pin that the router must reach stays free, but the
 # clock nets with a non-default rule are held always: routed again in
-# place, three of them came out open. Returns {net wire guides ...} for
+# place, three of them came out open. With ndr_only those clock nets
+# alone are held (the free run). Returns {net wire guides ...} for
 # eco_release_nets.
-proc eco_hold_nets {block {halo_um 0.3}} {
+proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0}} {
   eco_layer_ids
   set units [$block getDbUnitsPerMicron]
-  set bins [eco_open_pin_bins $block [expr {round($halo_um * $units)}]]
+  set bins [expr {$ndr_only ? [dict create] : [eco_open_pin_bins $block [expr {round($halo_um * $units)}]]}]
   set bin [expr {2 * $units}]
   set tech [[ord::get_db] getTech]
   set low [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
@@ -115,6 +116,9 @@ proc eco_hold_nets {block {halo_um 0.3}} {
   set free 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$ndr_only && [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set shapes [eco_held_shapes $net]
@@ -173,7 +177,8 @@ proc eco_release_nets {held} {
     # reads them in order (DRT-0218 on the list reversed). The clock nets
     # with a non-default rule get none back: with guides, the free run
     # routed clock_branch_west_net again and left a pin open (DRT-0206),
-    # and without them it leaves their wires as they are.
+    # and without them it still moved four of them, so the free run
+    # holds them again.
     if {[$net getNonDefaultRule] ne "NULL"} {
       continue
     }

@@ -8,8 +8,9 @@
 # meanwhile (flow/lib/eco_hold.tcl), but for those beside a pin that the
 # router must reach. The held run ends after a few passes; the free run
 # that follows, with every net a signal net again and the held nets'
-# guides back (but for the clock nets of the double-width rule), moves
-# what its markers hold and repairs antennas. The router keeps the
+# guides back, moves what its markers hold and repairs antennas; the
+# clock nets of the double-width rule stay held through it, since
+# without guides the free run still moved four of them. The router keeps the
 # design that it read in a session, holds included, so access points
 # (eco_access.tcl), held run and free run each have a session of their
 # own: ECO_STEP=free runs the last.
@@ -67,8 +68,10 @@ if {$step eq "free"} {
   flow_load_corners ${stage}_held
   set block [ord::get_db_block]
   set locked [eco_lock_all $block]
+  set held [eco_hold_nets $block 0.3 1]
   remove_fillers
   set antennas [eco_route_round $drc_report $antenna_report $route_end_iteration]
+  eco_release_nets $held
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

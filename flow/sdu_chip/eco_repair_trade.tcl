@@ -208,7 +208,7 @@ eco_read_spefs $build_dir/$start
 set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup,buffer
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
 eco_keep_places $cells_before $start_cells
