@@ -646,13 +646,20 @@ clock tree is not rebuilt.
 
 The router's moves of unchanged wires beside the changed nets cost
 unchanged paths up to 0.32 ns of setup (runs/eco_route_hold.rst). make
-ECO_VARIANT=held runs a variant of the routing and repair stages that
-holds the unchanged wires in a first routing run and trades surplus
-hold delay cells for faster ones on paths under 0.4 ns. Its test h5
-met setup in the flow's extraction (+0.009 ns) and missed hold by 5 ps
-at one input. Under make its first routing stage moved 1,566 wires and
-four clock trunk and branch nets, so the variant is not ready for a
-release run, and the default stages stay as described above.
+ECO_VARIANT=held runs a variant of the routing and repair stages
+(flow/sdu_chip/eco_held.tcl and eco_repair_trade.tcl). Each routing
+stage first routes with every routed net held as special wiring, but
+for nets with Metal1 or Metal2 shapes beside pins that the router must
+reach; a free run then finishes with the 13 clock nets of the
+double-width rule still held. The repair round trades surplus hold
+delay cells for faster ones on paths under 0.4 ns and repairs hold to
+0.1 ns. Built to GDS and signed off in full, the variant met setup
+(+0.192 ns) and hold (+0.049 ns) in every mode and corner, and failed
+only the clock pin slew at typ, 151.16 ps against 150 ps on one leaf
+net of hist0 that the held run had left free beside pins of unchanged
+flops (run eco_held_signoff, runs/eco_held_signoff.rst). The held run
+now frees a clock net only beside pins of new cells. The default stages
+stay as described above until the variant passes.
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run

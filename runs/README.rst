@@ -58,6 +58,9 @@ Area is the standard-cell area, buffers and ties included.
    eco_route_hold, h1 fin  eco        -0.074    -0.074     0.007      --        0    --
    eco_route_hold, h4 7_2  eco        -0.188    -0.188     -0.114     --        0    --
    eco_route_hold, h5 fin  eco        0.009     0.000      -0.005     --        0    --
+   eco_held_signoff, 7_2   eco        -0.068    -0.127     -0.137     --        0    --
+   eco_held_signoff, fin   eco        0.192     0.000      0.049      --        0    --
+   eco_held_signoff        sign-off   0.192     0.000      0.049      0         0    1,184,682
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -150,6 +153,13 @@ the delay-cell trade, held routing) as its final database, all in the
 flow's extraction at slow and fast, with the hold column at register
 and SRAM inputs and the DRC column the router's markers. The default
 stages are unchanged; h5's scripts are the variant ECO_VARIANT=held.
+
+The eco_held_signoff rows are the variant ECO_VARIANT=held built from
+the patch stage to GDS under make and signed off in full
+(runs/eco_held_signoff.rst): after the first routing stage and the
+final database in the flow's extraction, read as the eco_route_hold
+rows, and the sign-off (SIGNOFF FAIL: 26 checks passed, clocks failed
+on a clock pin slew of 151.16 ps against 150 ps at typ).
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer
