@@ -658,8 +658,12 @@ delay cells for faster ones on paths under 0.4 ns and repairs hold to
 only the clock pin slew at typ, 151.16 ps against 150 ps on one leaf
 net of hist0 that the held run had left free beside pins of unchanged
 flops (run eco_held_signoff, runs/eco_held_signoff.rst). The held run
-now frees a clock net only beside pins of new cells. The default stages
-stay as described above until the variant passes.
+now frees a clock net only beside pins of new cells, which passed the
+clock check in run eco_held_clock; that run's routing cost a changed
+cone path of hbank1 0.26 ns against the repair round's estimate and
+failed setup by 0.143 ns (runs/eco_held_clock.rst), so the repair
+round's setup margin on the cones is the next change. The default
+stages stay as described above until the variant passes.
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run

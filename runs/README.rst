@@ -61,6 +61,8 @@ Area is the standard-cell area, buffers and ties included.
    eco_held_signoff, 7_2   eco        -0.068    -0.127     -0.137     --        0    --
    eco_held_signoff, fin   eco        0.192     0.000      0.049      --        0    --
    eco_held_signoff        sign-off   0.192     0.000      0.049      0         0    1,184,682
+   eco_held_clock, 7_2     eco        -0.273    -0.273     -0.127     --        0    --
+   eco_held_clock, fin     eco        -0.143    -0.315     0.088      --        0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -160,6 +162,13 @@ the patch stage to GDS under make and signed off in full
 final database in the flow's extraction, read as the eco_route_hold
 rows, and the sign-off (SIGNOFF FAIL: 26 checks passed, clocks failed
 on a clock pin slew of 151.16 ps against 150 ps at typ).
+
+The eco_held_clock rows are the same variant with clock nets held
+beside pins of unchanged cells (runs/eco_held_clock.rst), read as the
+eco_held_signoff rows. Sign-off of clocks, slack, frozen and goals
+alone on its final database passed clocks and failed setup at
+-0.143 ns on a changed cone path; it is a partial sign-off run and has
+no row above.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer

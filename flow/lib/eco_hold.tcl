@@ -51,9 +51,10 @@ proc eco_layer_ids {} {
   }
 }
 
-# Pins that the router must reach: those on signal nets without a wire.
-# Returns a dict of 2 um bins, each with the pins' boxes grown by halo.
-proc eco_open_pin_bins {block halo} {
+# Pins that the router must reach: those on signal nets without a wire,
+# but for pins of the cells in the dict skip. Returns a dict of 2 um
+# bins, each with the pins' boxes grown by halo.
+proc eco_open_pin_bins {block halo {skip {}}} {
   set bin [expr {2 * [$block getDbUnitsPerMicron]}]
   set bins [dict create]
   set count 0
@@ -62,6 +63,9 @@ proc eco_open_pin_bins {block halo} {
       continue
     }
     foreach iterm [$net getITerms] {
+      if {[dict exists $skip [[$iterm getInst] getName]]} {
+        continue
+      }
       set box [$iterm getBBox]
       set x1 [expr {[$box xMin] - $halo}]
       set y1 [expr {[$box yMin] - $halo}]
@@ -75,7 +79,7 @@ proc eco_open_pin_bins {block halo} {
       incr count
     }
   }
-  puts "eco hold: $count pins to reach"
+  puts "eco hold: $count pins to reach[expr {[dict size $skip] ? " on new cells" : ""}]"
   return $bins
 }
 
@@ -102,13 +106,23 @@ proc eco_shape_near {bins bin x1 y1 x2 y2} {
 # nets (DRT-0053). A net with a segment on Metal1 or Metal2, or a via
 # from them, near a pin that the router must reach stays free, but the
 # clock nets with a non-default rule are held always: routed again in
-# place, three of them came out open. With ndr_only those clock nets
-# alone are held (the free run). Returns {net wire guides ...} for
-# eco_release_nets.
-proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0}} {
+# place, three of them came out open. Other clock nets are freed only
+# beside pins of cells that are not in the dict start_cells: freed
+# beside the pins of start flops whose outputs changed, a leaf net of
+# hist0 came back 10 ps slower at its sinks. Pins of start cells were
+# reached among the same clock wires in 1.0. With ndr_only the clock
+# nets of the non-default rule alone are held (the free run). Returns
+# {net wire guides ...} for eco_release_nets.
+proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0} {start_cells {}}} {
   eco_layer_ids
   set units [$block getDbUnitsPerMicron]
-  set bins [expr {$ndr_only ? [dict create] : [eco_open_pin_bins $block [expr {round($halo_um * $units)}]]}]
+  set halo [expr {round($halo_um * $units)}]
+  set bins [dict create]
+  set clock_bins [dict create]
+  if {!$ndr_only} {
+    set bins [eco_open_pin_bins $block $halo]
+    set clock_bins [expr {[dict size $start_cells] ? [eco_open_pin_bins $block $halo $start_cells] : $bins}]
+  }
   set bin [expr {2 * $units}]
   set tech [[ord::get_db] getTech]
   set low [list [$tech findLayer Metal1] [$tech findLayer Metal2]]
@@ -124,9 +138,10 @@ proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0}} {
     set shapes [eco_held_shapes $net]
     if {[$net getNonDefaultRule] eq "NULL"} {
       set near 0
+      set near_bins [expr {[$net getSigType] eq "CLOCK" ? $clock_bins : $bins}]
       foreach shape $shapes {
         lassign $shape layer via x1 y1 x2 y2
-        if {$layer in $low && [eco_shape_near $bins $bin $x1 $y1 $x2 $y2]} {
+        if {$layer in $low && [eco_shape_near $near_bins $bin $x1 $y1 $x2 $y2]} {
           set near 1
           break
         }

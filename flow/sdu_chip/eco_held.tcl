@@ -6,7 +6,8 @@
 # wires are routed from their global routes in the database itself, with
 # every cell locked. Every other routed net is held as special wiring
 # meanwhile (flow/lib/eco_hold.tcl), but for those beside a pin that the
-# router must reach. The held run ends after a few passes; the free run
+# router must reach (for clock nets, pins of new cells alone). The held
+# run ends after a few passes; the free run
 # that follows, with every net a signal net again and the held nets'
 # guides back, moves what its markers hold and repairs antennas; the
 # clock nets of the double-width rule stay held through it, since
@@ -88,7 +89,7 @@ if {$step eq "free"} {
   flow_load_corners ${stage}_access
   set block [ord::get_db_block]
   set locked [eco_lock_all $block]
-  set held [eco_hold_nets $block]
+  set held [eco_hold_nets $block 0.3 0 [eco_read_list $build_dir/eco_start_cells.txt]]
   detailed_route -output_drc $held_report -droute_end_iter $eco_held_iterations -no_pin_access -verbose 1
   puts "route: held run [expr {[llength $held] / 3}] nets held, [flow_count_markers $held_report] DRC markers"
   eco_release_nets $held
