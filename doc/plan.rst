@@ -732,3 +732,11 @@ rtl check falling back to its optimised reading. Sign-off of release
 release run instead. The routing stages are the part that can shrink: each antenna
 round after detailed routing costs a routing run of its own (two in the
 second routing stage).
+
+The variant ECO_VARIANT=held takes longer: its routing, repair and
+routing stages took 3,839 s in run eco_held_signoff and 4,705 s in run
+eco_held_clock, against 3,102 s, and its GDS 1,829 s and make signoff
+6,772 s with the own checks. With those times the budget above comes
+to about 6.0 to 6.3 h, beyond the six hours, so a release run of the
+variant needs the budget cut first, for example by a routing stage
+with fewer passes in its held run.
