@@ -92,9 +92,11 @@ endef
 
 ECO_ENV   := env BUILD_DIR=$(ECO_BUILD) ECO_CONES=$(ECO_BUILD)/eco_cones.tcl
 
-# ECO_VARIANT=held routes with the unchanged wires held and repairs with
-# the delay-cell trade (runs/eco_route_hold.rst); it is not the default.
-ECO_VARIANT ?= inplace
+# ECO_VARIANT=held (the default) routes with the unchanged wires held and
+# repairs with the delay-cell trade (runs/eco_route_hold.rst). inplace
+# routes every wire again along the kept global routes; its sign-off
+# missed setup by 0.100 ns (runs/eco_route_inplace.rst).
+ECO_VARIANT ?= held
 ifeq ($(ECO_VARIANT),held)
 ECO_ROUTE_SCRIPT  := $(FLOW)/eco_held.tcl
 ECO_REPAIR_SCRIPT := $(FLOW)/eco_repair_trade.tcl

@@ -201,6 +201,11 @@ puts "eco: [dict size $path_nets] nets and [dict size $path_cells] gates of path
 # Slew and capacitance first, then setup and hold, then slew again where
 # hold delay cells drive SRAM inputs. The changed nets get new global
 # routes for the routing stage.
+# Hold repair keeps eco_hold_setup_ns of setup slack on the estimate: at
+# the default of 0 it put a 0.66 ns delay cell for the hist1 write data on
+# the gate that it shares with hbank1 read_data[19], and the routing stage
+# then moved that path by 0.26 ns to -0.143 ns (runs/eco_held_clock.rst).
+set eco_hold_setup_ns 0.3
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
@@ -208,7 +213,7 @@ eco_read_spefs $build_dir/$start
 set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup,buffer
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 -setup_margin $eco_hold_setup_ns
 repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
 eco_keep_places $cells_before $start_cells
