@@ -614,56 +614,50 @@ build/sdu_chip_eco. The table below names them.
 
 .. table:: Stages of the ECO
 
-   ==========  ==============================  ==================================================
-   Stage       Script                          Work
-   ==========  ==============================  ==================================================
-   7_1_patch   flow/sdu_chip/eco_patch.tcl     old cones out, new cones in, placement with every
-                                               start cell locked, slew, capacitance and hold
-                                               repair on global-route parasitics
-   7_2_route   flow/sdu_chip/eco_inplace.tcl   the nets without wires routed in the patched
-                                               database with every cell locked, antenna
-                                               diodes, fill cells
-   7_3_repair  flow/sdu_chip/eco_repair.tcl    slew, capacitance, setup and hold repair on
-                                               extracted parasitics with sign-off's corner
-                                               scaling, global routes of the changed nets
-   7_4_route   as 7_2_route                    the nets of that repair routed
-   ==========  ==============================  ==================================================
+   ==========  ================================  ================================================
+   Stage       Script                            Work
+   ==========  ================================  ================================================
+   7_1_patch   flow/sdu_chip/eco_patch.tcl       old cones out, new cones in, placement with every
+                                                 start cell locked, slew, capacitance and hold
+                                                 repair on global-route parasitics
+   7_2_route   flow/sdu_chip/eco_held.tcl        the nets without wires routed in the patched
+                                                 database with every cell locked and the other
+                                                 wires held, then a free run; antenna diodes,
+                                                 fill cells
+   7_3_repair  flow/sdu_chip/eco_repair_trade    slew, capacitance, setup and hold repair on
+               .tcl                              extracted parasitics with sign-off's corner
+                                                 scaling, global routes of the changed nets
+   7_4_route   as 7_2_route                      the nets of that repair routed
+   ==========  ================================  ================================================
 
 Both repairs change only the new cells and the cones' nets, their inputs
 included; every other start cell and net is held, and no flop changes
-size. The repair round also frees the nets of unchanged paths that come
-out of the first routing with less than 0.05 ns of setup slack, for
-buffering only, since a start cell that took another size would overlap
-its locked neighbours. A routing stage routes the nets without wires
-from their global routes in the patched database itself. The router
-keeps the other wires where it has room and moves neighbours of the
-changed nets where it needs it, so nets_rerouted counts more nets than
-the stages unrouted. The trunk, branch and tap nets of the clock, which
-carry the double width and spacing rule, are held as special wiring
-during routing and get their own wires back afterwards: routed again in
-place, three of them came out open (runs/eco_route_inplace.rst). The
-clock tree is not rebuilt.
+size. The repair round also frees the nets and gates of unchanged paths
+that come out of the first routing with less than 0.2 ns of setup
+slack; a gate that takes another size and would then overlap a locked
+neighbour gets its old size back. It trades surplus hold delay cells
+for faster ones on paths under 0.4 ns, repairs hold to 0.1 ns and keeps
+0.3 ns of setup slack on the estimate while it does: at 0 it had put a
+0.66 ns delay cell on a gate shared by a changed setup path, which the
+second routing then took to -0.143 ns (runs/eco_held_clock.rst).
 
-The router's moves of unchanged wires beside the changed nets cost
-unchanged paths up to 0.32 ns of setup (runs/eco_route_hold.rst). make
-ECO_VARIANT=held runs a variant of the routing and repair stages
-(flow/sdu_chip/eco_held.tcl and eco_repair_trade.tcl). Each routing
-stage first routes with every routed net held as special wiring, but
-for nets with Metal1 or Metal2 shapes beside pins that the router must
-reach; a free run then finishes with the 13 clock nets of the
-double-width rule still held. The repair round trades surplus hold
-delay cells for faster ones on paths under 0.4 ns and repairs hold to
-0.1 ns. Built to GDS and signed off in full, the variant met setup
-(+0.192 ns) and hold (+0.049 ns) in every mode and corner, and failed
-only the clock pin slew at typ, 151.16 ps against 150 ps on one leaf
-net of hist0 that the held run had left free beside pins of unchanged
-flops (run eco_held_signoff, runs/eco_held_signoff.rst). The held run
-now frees a clock net only beside pins of new cells, which passed the
-clock check in run eco_held_clock; that run's routing cost a changed
-cone path of hbank1 0.26 ns against the repair round's estimate and
-failed setup by 0.143 ns (runs/eco_held_clock.rst), so the repair
-round's setup margin on the cones is the next change. The default
-stages stay as described above until the variant passes.
+A routing stage first routes the nets without wires with every other
+routed net held as special wiring, but for nets with Metal1 or Metal2
+shapes beside pins that the router must reach; a clock net is freed
+only beside pins of new cells. A free run then finishes with the 13
+clock nets of the double-width rule (trunk, branch and tap) still held,
+so that they keep their 1.0 wires. The clock tree is not rebuilt. The
+router moves unchanged wires beside the changed nets where it needs
+room, so nets_rerouted counts more nets than the stages unrouted.
+
+make ECO_VARIANT=inplace runs the earlier stages (flow/sdu_chip/
+eco_inplace.tcl and eco_repair.tcl), which route every wire again along
+the kept global routes. Their moves of unchanged wires cost unchanged
+paths up to 0.32 ns of setup (runs/eco_route_hold.rst), and their
+sign-off failed setup by 0.100 ns (runs/eco_route_inplace.rst). The
+held stages were signed off in runs eco_held_signoff (setup +0.192 ns,
+one clock pin slew 151.16 ps against 150 ps at typ, since fixed) and
+eco_held_clock (clock check passed, setup -0.143 ns, since fixed).
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run

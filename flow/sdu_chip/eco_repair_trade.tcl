@@ -201,6 +201,10 @@ puts "eco: [dict size $path_nets] nets and [dict size $path_cells] gates of path
 # Slew and capacitance first, then setup and hold, then slew again where
 # hold delay cells drive SRAM inputs. The changed nets get new global
 # routes for the routing stage.
+# Setup repair sizes gates and inserts no buffer: on a freed 1.0 path
+# (u_regs ack_rdata[29], 400 um nets) a buffer beside the driver read
+# +0.09 ns on placement estimates and -0.24 ns routed, and the path went
+# from +0.111 to -0.005 ns (runs/eco_hold_margin.rst).
 # Hold repair keeps eco_hold_setup_ns of setup slack on the estimate: at
 # the default of 0 it put a 0.66 ns delay cell for the hist1 write data on
 # the gate that it shares with hbank1 read_data[19], and the routing stage
@@ -212,7 +216,7 @@ estimate_parasitics -placement
 eco_read_spefs $build_dir/$start
 set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup,buffer
+repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup
 repair_timing -hold -hold_margin 0.1 -setup_margin $eco_hold_setup_ns
 repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
