@@ -190,6 +190,38 @@ proc eco_trade_delay {margin} {
   puts "eco: $traded of [dict size $cells] delay cells on paths under $margin ns took a faster one"
 }
 
+# SRAM write data: a free gate of size 1 that drives a macro's B_DIN pin
+# takes size 2, before hold repair so that hold repair sees it. Routed,
+# such a pin read 1.33 times its driver's slew, up to 0.652 ns against
+# the macro's 0.595 ns behind a nor3_1 whose estimate had passed
+# (runs/eco_held_sized.rst).
+proc eco_size_sram_drivers {} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach pin [get_pins -hierarchical */u_macro/B_DIN*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $other]
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set name [get_property [get_property $cell liberty_cell] name]
+      if {[regexp {^(sg13g2_\w+)_1$} $name -> base] && [get_lib_cells -quiet */${base}_2] ne ""} {
+        replace_cell $cell ${base}_2
+        incr sized
+      }
+    }
+  }
+  puts "eco: $sized drivers of SRAM write data took size 2"
+}
+
 set cells_before [eco_cells]
 set nets_before  [eco_nets]
 eco_trade_delay $eco_trade_margin_ns
@@ -217,6 +249,7 @@ eco_read_spefs $build_dir/$start
 set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup
+eco_size_sram_drivers
 repair_timing -hold -hold_margin 0.1 -setup_margin $eco_hold_setup_ns
 repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
