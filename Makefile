@@ -177,8 +177,9 @@ clean-flow:
 # Model, bench, sign-off and CI
 #--------------------------------------------------------------
 include verify.mk
-include handoff.mk
+# handoff.mk takes its default database from eco.mk's names
 include eco.mk
+include handoff.mk
 
 #==============================================================
 # Own checks beyond sign-off

@@ -340,4 +340,6 @@ named.
        release run) the ECO database is proved equal to the resynthesized
        patch (equiv 6 of 6) and the saturate run passes in gatesim on the
        synthesized and final netlists (24 of 24), while setup misses by
-       0.100 ns on an unchanged path
+       0.100 ns on an unchanged path; in run eco_held_sized (not a release
+       run) equiv 6 of 6, bench 17 of 17 and gatesim 24 of 24 pass with
+       setup and hold met, and one SRAM write data slew fails

@@ -19,10 +19,11 @@ Figures that were measured name the run that made them. Run signoff_release2
 is the full sign-off of release 1.0, from the sources of commit 8e60e9f. It
 rebuilt the last-fix and finish stages on the earlier stages of run
 signoff_release, which had built every stage in a fresh clone from the same
-inputs. Every view, table and picture of this datasheet belongs to release
-1.0. Release 1.1 changes the histogram banks' logic alone (saturating bins)
-and keeps the pads, pins and outline, and its views replace these once its
-release run has been made.
+inputs. Every table and picture of this datasheet belongs to release 1.0.
+Release 1.1 changes the histogram banks' logic alone (saturating bins)
+and keeps the pads, pins and outline. make handoff builds its views from
+the ECO database (section 7), and its tables replace these once its
+release run has signed it off.
 
 2 Die and pad ring
 ==================
@@ -553,12 +554,16 @@ scripts/handoff/grid_def.tcl and flow/lib/picture.py (``make handoff-doc``).
 ================
 
 ``make handoff`` builds the views listed below into build/handoff/ from the
-final database and GDS (HANDOFF_DB, HANDOFF_GDS, by default
-build/sdu_chip/6_final.odb and .gds) and from the extraction of a sign-off
-run (HANDOFF_SIGNOFF, by default build/signoff/sdu_chip, where ``make
-signoff`` leaves it). ``make signoff`` does not build them. A view that
-cannot be made stops the build. SHA256SUMS and SOURCES name the inputs and
-the commit.
+final database and GDS (HANDOFF_DB, HANDOFF_GDS, by default those of
+release 1.1, build/sdu_chip_eco/6_final.odb and .gds) and from the
+extraction of a sign-off run (HANDOFF_SIGNOFF, by default
+build/signoff/sdu_chip_eco, where ``make signoff`` leaves it). Release
+1.0's views take HANDOFF_DB=build/sdu_chip/6_final.odb,
+HANDOFF_GDS=build/sdu_chip/6_final.gds and
+HANDOFF_SIGNOFF=build/signoff/sdu_chip, where ``make signoff-1.0``
+leaves it. ``make signoff`` does not build them. A view that cannot be
+made stops the build. SHA256SUMS and SOURCES name the inputs and the
+commit.
 
 .. table:: Hand-off views
 
@@ -580,6 +585,28 @@ the commit.
    sdu_chip_typical.lib         timing model, typical corner, functional mode
    sdu_chip_fast.lib            timing model, fast corner, functional mode
    ===========================  ==============================================================
+
+The views of release 1.0 were built from run signoff_release2. Those of
+release 1.1 were built with ``make handoff`` from the database and
+sign-off of run eco_held_sized, which is not signed off
+(runs/eco_held_sized.rst); they are views of the 1.1 design as it
+stands, not of a release. The table below says how the two sets compare, file by
+file.
+
+.. table:: Views by release
+
+   ===========================  =====================================================
+   File                         Release 1.1 (eco_held_sized) against release 1.0
+   ===========================  =====================================================
+   sdu_chip_pads.csv            same
+   sdu_chip_func.sdc, _bist,    same
+   _shift.sdc
+   sdu_chip.lef                 same outline and pins; blockages differ
+   sdu_chip.v, sdu_chip_pg.v    the changed cones of the four histogram banks
+   sdu_chip_*.spef              new extraction
+   sdu_chip_*.lib               same pins; area and timing values differ
+   sdu_chip.gds                 new layout
+   ===========================  =====================================================
 
 The netlist without supplies leaves out the cells that have no signal pin:
 fill cells, pad fillers, corners and the supply pads. The SPEF files use the

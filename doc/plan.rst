@@ -635,11 +635,18 @@ included; every other start cell and net is held, and no flop changes
 size. The repair round also frees the nets and gates of unchanged paths
 that come out of the first routing with less than 0.2 ns of setup
 slack; a gate that takes another size and would then overlap a locked
-neighbour gets its old size back. It trades surplus hold delay cells
+neighbour gets its old size back. Setup repair sizes gates and inserts
+no buffer: a buffer that it had put beside the driver of a 400 um 1.0
+net read 0.09 ns better on placement estimates and 0.24 ns worse
+routed (runs/eco_hold_margin.rst). The round trades surplus hold delay cells
 for faster ones on paths under 0.4 ns, repairs hold to 0.1 ns and keeps
 0.3 ns of setup slack on the estimate while it does: at 0 it had put a
 0.66 ns delay cell on a gate shared by a changed setup path, which the
 second routing then took to -0.143 ns (runs/eco_held_clock.rst).
+Before hold repair it gives every free size-1 driver of the histogram
+macros' write data size 2: a macro data pin reads 1.33 times its
+driver's slew, and one failed at 0.652 ns against 0.595 ns behind a
+nor3_1 in run eco_held_sized (runs/eco_held_sized.rst).
 
 A routing stage first routes the nets without wires with every other
 routed net held as special wiring, but for nets with Metal1 or Metal2
@@ -650,14 +657,15 @@ so that they keep their 1.0 wires. The clock tree is not rebuilt. The
 router moves unchanged wires beside the changed nets where it needs
 room, so nets_rerouted counts more nets than the stages unrouted.
 
-make ECO_VARIANT=inplace runs the earlier stages (flow/sdu_chip/
-eco_inplace.tcl and eco_repair.tcl), which route every wire again along
-the kept global routes. Their moves of unchanged wires cost unchanged
+make ECO_VARIANT=inplace runs the earlier stages
+(flow/sdu_chip/eco_inplace.tcl and eco_repair.tcl), which route every
+wire again along the kept global routes. Their moves of unchanged wires cost unchanged
 paths up to 0.32 ns of setup (runs/eco_route_hold.rst), and their
 sign-off failed setup by 0.100 ns (runs/eco_route_inplace.rst). The
-held stages were signed off in runs eco_held_signoff (setup +0.192 ns,
-one clock pin slew 151.16 ps against 150 ps at typ, since fixed) and
-eco_held_clock (clock check passed, setup -0.143 ns, since fixed).
+held stages were signed off in run eco_held_signoff (setup +0.192 ns,
+one clock pin slew 151.16 ps against 150 ps at typ, since fixed), in
+part in run eco_held_clock (clocks passed, setup -0.143 ns, since
+fixed) and in full in run eco_held_sized (runs/eco_held_sized.rst).
 
 Extraction rewrites every wire of the database that it runs in, ordering
 the paths from each driver and dropping the router's patches. Run
@@ -694,43 +702,46 @@ again. It holds no allowance for the neighbours that the router moves.
 ----------------
 
 Release 1.1 is one make signoff in a fresh clone, with build/ linked to
-an empty folder. It builds the 1.0 stages on 8 threads, the ECO and its
-GDS, signs off signoff/sdu_chip_eco.toml with 8 jobs and runs the own
-checks on the ECO database. The 1.0 GDS is a stage of its own, which the
-ECO does not wait for and make signoff does not build; make signoff-1.0
-builds it and signs off release 1.0.
-The times below are those of the 1.0 release runs and of run
-eco_route_inplace (runs/eco_route_inplace.rst), whose stages ran under
-make with 8 threads and whose sign-off ran with 8 jobs.
+an empty folder. It builds the 1.0 stages on 8 threads, the ECO stages
+(ECO_VARIANT=held) and their GDS, signs off signoff/sdu_chip_eco.toml
+with 8 jobs and runs the own checks on the ECO database. The 1.0 GDS is
+a stage of its own, which the ECO does not wait for and make signoff
+does not build; make signoff-1.0 builds it and signs off release 1.0.
+The times below are those of the 1.0 release build and of the held
+runs, whose stages ran with 8 threads and whose sign-off ran with 8
+jobs; the figure for the 1.0 final database and for the ECO synthesis
+and cones are estimates from the stages' logs of other runs.
 
 .. table:: Time budget of the release run
 
-   ==================================  ========  ========================
-   Step                                Time      Source
-   ==================================  ========  ========================
-   1.0 synthesis to last fix           2.3 h     signoff_release stages
-   1.0 final database, without GDS     0.1 h     finish stage less GDS
-   ECO synthesis, cones, patch stage   0.1 h     eco_route_inplace
-   ECO routing, repair, routing        0.9 h     eco_route_inplace, 3,102 s
-   ECO final database and GDS          0.5 h     eco_route_inplace, 1,908 s
-   Sign-off, DRC the longest check     1.8 h     eco_route_inplace, 6,557 s
-   Own checks after sign-off           0.1 h     eco_route_inplace
-   Total                               5.8 h
-   ==================================  ========  ========================
+   ==================================  ===========  ==================================
+   Step                                Time         Source
+   ==================================  ===========  ==================================
+   1.0 synthesis to last fix           2.26 h       release 1.0 build, 8,153 s
+   1.0 final database, without GDS     0.05 h       estimate, as the ECO's 153-164 s
+   ECO synthesis, cones, patch stage   0.07 h       estimate; patch stage 80 s
+   ECO routing, repair, routing        1.03-1.31 h  7_2 1,345-1,699 s, 7_3 306-393 s,
+                                                    7_4 1,767-2,613 s (held runs)
+   ECO final database and GDS          0.51-0.55 h  eco_hold_margin, eco_held_signoff
+   Sign-off with the own checks        1.88 h       eco_held_signoff, 6,772 s
+   Total                               5.8-6.1 h
+   ==================================  ===========  ==================================
 
-The total leaves little of the six hours that a session allows before
-it must land, so nothing else runs beside the release run: in run
+Neither of the two longest steps shrinks with more cores. Sign-off
+waits for one DRC deck: in run eco_held_signoff the deck of the
+maximum runset started 828 s into the sign-off, after the layout had
+been prepared, and ran 5,540 s on one thread in flat mode, which the
+command chooses. The GDS step waits for the kit's fill of the front-end
+layers, 1,431 s on one thread; the kit's top-metal fill alone took 7 s,
+so running the two apart gains nothing. The 1.0 stages run on the
+thread count at which release 1.0 was built, so that the ECO starts
+from the released database.
+
+The run therefore takes the whole of a session's six hours: it is
+started first in a session, nothing else runs beside it (in run
 eco_route_inplace, test runs beside the sign-off were followed by the
-rtl check falling back to its optimised reading. Sign-off of release
-1.0 would share the cores with the ECO stages, and runs after the
-release run instead. The routing stages are the part that can shrink: each antenna
-round after detailed routing costs a routing run of its own (two in the
-second routing stage).
-
-The variant ECO_VARIANT=held takes longer: its routing, repair and
-routing stages took 3,839 s in run eco_held_signoff and 4,705 s in run
-eco_held_clock, against 3,102 s, and its GDS 1,829 s and make signoff
-6,772 s with the own checks. With those times the budget above comes
-to about 6.0 to 6.3 h, beyond the six hours, so a release run of the
-variant needs the budget cut first, for example by a routing stage
-with fewer passes in its held run.
+rtl check falling back to its optimised reading), and its record is
+written while it runs. Sign-off of release 1.0 and make handoff follow
+it. The step that can still shrink is the routing: each antenna round
+after detailed routing is a routing run of its own, and the held run
+takes eight passes.

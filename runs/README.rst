@@ -63,6 +63,9 @@ Area is the standard-cell area, buffers and ties included.
    eco_held_signoff        sign-off   0.192     0.000      0.049      0         0    1,184,682
    eco_held_clock, 7_2     eco        -0.273    -0.273     -0.127     --        0    --
    eco_held_clock, fin     eco        -0.143    -0.315     0.088      --        0    --
+   eco_hold_margin, fin    eco        -0.005    -0.005     0.082      --        0    --
+   eco_held_sized, fin     eco        0.206     0.000      0.073      --        0    --
+   eco_held_sized          sign-off   0.206     0.000      0.073      0         0    1,184,861
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -169,6 +172,13 @@ eco_held_signoff rows. Sign-off of clocks, slack, frozen and goals
 alone on its final database passed clocks and failed setup at
 -0.143 ns on a changed cone path; it is a partial sign-off run and has
 no row above.
+
+The eco_hold_margin row is the final database of the repair round whose
+hold repair keeps 0.3 ns of setup slack (runs/eco_hold_margin.rst),
+read as the eco_held_signoff rows; its sign-off was stopped. The
+eco_held_sized rows are the repair round that sizes gates only
+(runs/eco_held_sized.rst): the final database in the flow's extraction
+and the full sign-off.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer
