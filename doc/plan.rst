@@ -723,7 +723,7 @@ and cones are estimates from the stages' logs of other runs.
    ECO routing, repair, routing        1.03-1.31 h  7_2 1,345-1,699 s, 7_3 306-393 s,
                                                     7_4 1,767-2,613 s (held runs)
    ECO final database and GDS          0.51-0.55 h  eco_hold_margin, eco_held_signoff
-   Sign-off with the own checks        1.88 h       eco_held_signoff, 6,772 s
+   Sign-off with the own checks        1.8-1.9 h    eco_held_sized, eco_held_signoff
    Total                               5.8-6.1 h
    ==================================  ===========  ==================================
 

@@ -66,6 +66,7 @@ Area is the standard-cell area, buffers and ties included.
    eco_hold_margin, fin    eco        -0.005    -0.005     0.082      --        0    --
    eco_held_sized, fin     eco        0.206     0.000      0.073      --        0    --
    eco_held_sized          sign-off   0.206     0.000      0.073      0         0    1,184,861
+   eco_held_sized, din     eco        0.199     0.000      0.075      --        0    --
    ======================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -178,7 +179,9 @@ hold repair keeps 0.3 ns of setup slack (runs/eco_hold_margin.rst),
 read as the eco_held_signoff rows; its sign-off was stopped. The
 eco_held_sized rows are the repair round that sizes gates only
 (runs/eco_held_sized.rst): the final database in the flow's extraction
-and the full sign-off.
+and the full sign-off; the din row is the final database of the repair
+round that also sizes the SRAM write data drivers (commit 1d084c7),
+which has not been signed off.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer

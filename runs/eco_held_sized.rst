@@ -104,8 +104,13 @@ commit 1d084c7, sizes every free driver of size 1 of the histogram
 macros' write data to size 2 in the repair round, before the hold
 repair so that the hold repair sees it. On the same first routing
 database the repair round then sized 67 drivers, inserted 103 hold
-cells (95 before) and kept the estimated WNS of +0.211 ns. Its routing stage and sign-off had
-not run when this record was written.
+cells (95 before) and kept the estimated WNS of +0.211 ns. The stages
+7_4_route (2,063 s, beside a CI run) and 6_final then ran in a folder of
+their own: the flow's extraction reads setup +0.199 ns, register hold
++0.075 ns and no slew over its limit but at the pads, which sign-off
+does not judge, and the worst write data pin reads 0.319 ns (hist1
+B_DIN[12]; B_DIN[14] 0.302 ns). GDS and sign-off have not run on that
+database.
 
 4 Conclusion
 ============
