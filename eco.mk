@@ -112,6 +112,8 @@ endif
 # Old cones out, new cones in, placed, first repair on global routes
 $(eval $(call eco_stage,7_1_patch,$(ECO_START) $(ECO_BUILD)/eco_cones.tcl $(FLOW)/eco_patch.tcl $(ECO_LIB),\
   $(ECO_ENV) ECO_START=$(ECO_START) $(OPENROAD) $(FLOW)/eco_patch.tcl,eco|timing:|hold))
+# The cones are built, not checked in: in a clean build they come first
+$(ECO_STAMPS)/7_1_patch.hash: $(ECO_BUILD)/eco_cones.tcl
 # The nets without wires routed in the patched database
 $(eval $(call eco_stage,7_2_route,$(ECO_BUILD)/7_1_patch.odb $(ECO_ROUTE_IN),\
   $(ECO_ENV) ECO_FROM=7_1_patch ECO_STAGE=7_2_route $(OPENROAD) $(ECO_ROUTE_SCRIPT),eco|route:))
