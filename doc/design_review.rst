@@ -334,12 +334,9 @@ named.
        beside a neighbouring bin that counts on, and a clear after which
        the bins count from 0 again; also in gatesim on both netlists of the
        ECO configuration
-     - pending the 1.1 release run; on the RTL the run fails with release
-       1.0 (the bin reads 1) and passes with the patch, beside the other
-       eleven runs; in the full sign-off of run eco_route_inplace (not a
-       release run) the ECO database is proved equal to the resynthesized
-       patch (equiv 6 of 6) and the saturate run passes in gatesim on the
-       synthesized and final netlists (24 of 24), while setup misses by
-       0.100 ns on an unchanged path; in run eco_held_sized (not a release
-       run) equiv 6 of 6, bench 17 of 17 and gatesim 24 of 24 pass with
-       setup and hold met, and one SRAM write data slew fails
+     - passes in the release run of 1.1, signoff_release_1_1 (commit
+       88b3ebb): bench 17 of 17 with the saturate run, gatesim 24 of 24 with
+       it on the synthesized and final netlists, equiv 6 of 6 and rtl 7 of 7
+       on the patched sources, setup +0.199 ns and hold +0.075 ns; on the 1.0
+       RTL the saturate run fails (the bin reads 1); release 1.1 is not
+       signed off (README, section 5)

@@ -587,16 +587,16 @@ commit.
    ===========================  ==============================================================
 
 The views of release 1.0 were built from run signoff_release2. Those of
-release 1.1 were built with ``make handoff`` from the database and
-sign-off of run eco_held_sized, which is not signed off
-(runs/eco_held_sized.rst); they are views of the 1.1 design as it
-stands, not of a release. The table below says how the two sets compare, file by
-file.
+release 1.1 were built with ``make handoff`` (112 s) from the database and
+sign-off of its release run signoff_release_1_1, in the run's clone
+(runs/signoff_release_1_1.rst). That run read SIGNOFF OPEN, so release
+1.1 is not signed off. The table below says how the two sets compare,
+file by file.
 
 .. table:: Views by release
 
    ===========================  =====================================================
-   File                         Release 1.1 (eco_held_sized) against release 1.0
+   File                         Release 1.1 (signoff_release_1_1) against release 1.0
    ===========================  =====================================================
    sdu_chip_pads.csv            same
    sdu_chip_func.sdc, _bist,    same

@@ -714,18 +714,22 @@ and cones are estimates from the stages' logs of other runs.
 
 .. table:: Time budget of the release run
 
-   ==================================  ===========  ==================================
-   Step                                Time         Source
-   ==================================  ===========  ==================================
-   1.0 synthesis to last fix           2.26 h       release 1.0 build, 8,153 s
-   1.0 final database, without GDS     0.05 h       estimate, as the ECO's 153-164 s
-   ECO synthesis, cones, patch stage   0.07 h       estimate; patch stage 80 s
-   ECO routing, repair, routing        1.03-1.31 h  7_2 1,345-1,699 s, 7_3 306-393 s,
+   ==================================  ===========  ==================================  ===========
+   Step                                Budget       Source of the budget                Release run
+   ==================================  ===========  ==================================  ===========
+   1.0 synthesis to last fix           2.26 h       release 1.0 build, 8,153 s          2.29 h
+   1.0 final database, without GDS     0.05 h       estimate, as the ECO's 153-164 s    0.05 h
+   ECO synthesis, cones, patch stage   0.07 h       estimate; patch stage 80 s          0.04 h
+   ECO routing, repair, routing        1.03-1.31 h  7_2 1,345-1,699 s, 7_3 306-393 s,   1.22 h
                                                     7_4 1,767-2,613 s (held runs)
-   ECO final database and GDS          0.51-0.55 h  eco_hold_margin, eco_held_signoff
-   Sign-off with the own checks        1.8-1.9 h    eco_held_sized, eco_held_signoff
-   Total                               5.8-6.1 h
-   ==================================  ===========  ==================================
+   ECO final database and GDS          0.51-0.55 h  eco_hold_margin, eco_held_signoff   0.60 h
+   Sign-off with the own checks        1.8-1.9 h    eco_held_sized, eco_held_signoff    2.47 h
+   Total                               5.8-6.1 h                                        6.66 h
+   ==================================  ===========  ==================================  ===========
+
+The last column is run signoff_release_1_1 (runs/signoff_release_1_1.rst),
+whose ECO routing, GDS and sign-off shared the machine with the 1.0
+configuration's GDS and sign-off from 01:28 to 04:35.
 
 Neither of the two longest steps shrinks with more cores. Sign-off
 waits for one DRC deck: in run eco_held_signoff the deck of the
@@ -742,6 +746,8 @@ started first in a session, nothing else runs beside it (in run
 eco_route_inplace, test runs beside the sign-off were followed by the
 rtl check falling back to its optimised reading), and its record is
 written while it runs. Sign-off of release 1.0 and make handoff follow
-it. The step that can still shrink is the routing: each antenna round
+it. In run signoff_release_1_1 the 1.0 configuration was signed off
+beside the ECO's stages and sign-off, and its rtl check fell back in the
+same way, while the ECO's passed. The step that can still shrink is the routing: each antenna round
 after detailed routing is a routing run of its own, and the held run
 takes eight passes.

@@ -10,64 +10,67 @@ Area is the standard-cell area, buffers and ties included.
 
 .. table:: Runs
 
-   ======================  =========  ========  =========  =========  ========  ===  ==========
-   Run                     Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
-   ======================  =========  ========  =========  =========  ========  ===  ==========
-   synth_first             synthesis  --        --         --         --        --   813,488
-   place_first, before     placement  -6.856    -1024.377  -0.480     --        --   --
-   place_first, after      placement  0.243     0.000      -0.242     --        --   1,042,545
-   place_first, current    placement  0.300     0.000      -0.220     --        --   1,037,467
-   cts_trunk, plain tree   clock      0.110     0.000      --         --        --   --
-   cts_trunk, balanced     clock      0.101     0.000      0.043      --        --   --
-   route_first             route      -0.344    -0.344     -0.049     0         0    --
-   route_grt_repair, old   route      -4.300    -86.740    -0.175     0         0    --
-   route_grt_repair, new   route      -1.649    -4.498     -0.141     0         0    1,158,821
-   eco_first               eco        -1.648    -11.925    -0.691     0         0    --
-   signoff_full1           sign-off   -4.991    --         -0.461     0         --   --
-   route_hist_south        placement  0.309     0.000      -0.188     --        --   978,488
-   route_hist_south        clock      0.112     0.000      0.050      --        --   990,276
-   route_hist_south        route      0.054     0.000      -0.103     0         0    --
-   signoff_full2           sign-off   -0.376    -4.315     -0.282     0         41   1,166,300
-   eco_signoff_parasitics  eco        -0.671    -11.037    -0.102     0         0    --
-   eco_two_rounds          placement  0.265     0.000      -0.239     --        --   --
-   eco_two_rounds          clock      0.106     0.000      0.050      --        --   --
-   eco_two_rounds          route      -0.627    -2.011     -0.470     0         0    1,166,396
-   eco_two_rounds, first   eco        -0.731    -7.959     met        0         0    --
-   eco_two_rounds, second  eco        -0.161    -0.161     0.088      0         0    --
-   eco_two_rounds, fix     eco        0.099     0.000      0.094      0         0    1,181,748
-   signoff_full3           sign-off   0.099     0.000      0.094      0         0    1,181,750
-   clock_fall_tap, halted  eco        -0.630    -19.595    -0.660     0         0    --
-   clock_fall_tap          clock      0.104     0.000      0.050      --        --   --
-   clock_fall_tap          route      -0.166    -0.166     -0.298     0         0    --
-   clock_fall_tap, second  eco        -0.335    -1.083     0.082      0         0    --
-   clock_fall_tap, fix     eco        0.103     0.000      0.087      0         0    --
-   signoff_full4           sign-off   0.103     0.000      0.087      0         0    1,187,222
-   clock_trim, fix         eco        0.126     0.000      0.099      0         0    --
-   signoff_release         sign-off   0.126     0.000      0.079      0         0    1,188,120
-   signoff_release2        sign-off   0.139     0.000      0.079      0         0    1,188,250
-   signoff_clean_clone     sign-off   0.139     0.000      0.079      0         0    1,188,250
-   rtl_patience            sign-off   0.139     0.000      0.079      0         0    1,188,250
-   eco_patch_first         eco        -0.456    -0.533     -0.143     0         0    --
-   eco_patch_first, lock   eco        -0.342    -0.385     -0.149     0         0    --
-   eco_route_held, route   eco        0.083     0.000      -0.165     --        18   --
-   eco_route_held, final   eco        -0.430    -0.430     0.031      --        20   --
-   eco_route_inplace, 7_2  eco        -0.060    -0.085     -0.118     --        0    --
-   eco_route_inplace, fin  eco        -0.100    -0.138     0.037      --        0    --
-   eco_route_inplace       sign-off   -0.100    -0.138     0.037      0         0    1,184,070
-   eco_route_hold, h1 7_2  eco        -0.069    -0.128     -0.137     --        0    --
-   eco_route_hold, h1 fin  eco        -0.074    -0.074     0.007      --        0    --
-   eco_route_hold, h4 7_2  eco        -0.188    -0.188     -0.114     --        0    --
-   eco_route_hold, h5 fin  eco        0.009     0.000      -0.005     --        0    --
-   eco_held_signoff, 7_2   eco        -0.068    -0.127     -0.137     --        0    --
-   eco_held_signoff, fin   eco        0.192     0.000      0.049      --        0    --
-   eco_held_signoff        sign-off   0.192     0.000      0.049      0         0    1,184,682
-   eco_held_clock, 7_2     eco        -0.273    -0.273     -0.127     --        0    --
-   eco_held_clock, fin     eco        -0.143    -0.315     0.088      --        0    --
-   eco_hold_margin, fin    eco        -0.005    -0.005     0.082      --        0    --
-   eco_held_sized, fin     eco        0.206     0.000      0.073      --        0    --
-   eco_held_sized          sign-off   0.206     0.000      0.073      0         0    1,184,861
-   eco_held_sized, din     eco        0.199     0.000      0.075      --        0    --
-   ======================  =========  ========  =========  =========  ========  ===  ==========
+   ==========================  =========  ========  =========  =========  ========  ===  ==========
+   Run                         Stage      WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)
+   ==========================  =========  ========  =========  =========  ========  ===  ==========
+   synth_first                 synthesis  --        --         --         --        --   813,488
+   place_first, before         placement  -6.856    -1024.377  -0.480     --        --   --
+   place_first, after          placement  0.243     0.000      -0.242     --        --   1,042,545
+   place_first, current        placement  0.300     0.000      -0.220     --        --   1,037,467
+   cts_trunk, plain tree       clock      0.110     0.000      --         --        --   --
+   cts_trunk, balanced         clock      0.101     0.000      0.043      --        --   --
+   route_first                 route      -0.344    -0.344     -0.049     0         0    --
+   route_grt_repair, old       route      -4.300    -86.740    -0.175     0         0    --
+   route_grt_repair, new       route      -1.649    -4.498     -0.141     0         0    1,158,821
+   eco_first                   eco        -1.648    -11.925    -0.691     0         0    --
+   signoff_full1               sign-off   -4.991    --         -0.461     0         --   --
+   route_hist_south            placement  0.309     0.000      -0.188     --        --   978,488
+   route_hist_south            clock      0.112     0.000      0.050      --        --   990,276
+   route_hist_south            route      0.054     0.000      -0.103     0         0    --
+   signoff_full2               sign-off   -0.376    -4.315     -0.282     0         41   1,166,300
+   eco_signoff_parasitics      eco        -0.671    -11.037    -0.102     0         0    --
+   eco_two_rounds              placement  0.265     0.000      -0.239     --        --   --
+   eco_two_rounds              clock      0.106     0.000      0.050      --        --   --
+   eco_two_rounds              route      -0.627    -2.011     -0.470     0         0    1,166,396
+   eco_two_rounds, first       eco        -0.731    -7.959     met        0         0    --
+   eco_two_rounds, second      eco        -0.161    -0.161     0.088      0         0    --
+   eco_two_rounds, fix         eco        0.099     0.000      0.094      0         0    1,181,748
+   signoff_full3               sign-off   0.099     0.000      0.094      0         0    1,181,750
+   clock_fall_tap, halted      eco        -0.630    -19.595    -0.660     0         0    --
+   clock_fall_tap              clock      0.104     0.000      0.050      --        --   --
+   clock_fall_tap              route      -0.166    -0.166     -0.298     0         0    --
+   clock_fall_tap, second      eco        -0.335    -1.083     0.082      0         0    --
+   clock_fall_tap, fix         eco        0.103     0.000      0.087      0         0    --
+   signoff_full4               sign-off   0.103     0.000      0.087      0         0    1,187,222
+   clock_trim, fix             eco        0.126     0.000      0.099      0         0    --
+   signoff_release             sign-off   0.126     0.000      0.079      0         0    1,188,120
+   signoff_release2            sign-off   0.139     0.000      0.079      0         0    1,188,250
+   signoff_clean_clone         sign-off   0.139     0.000      0.079      0         0    1,188,250
+   rtl_patience                sign-off   0.139     0.000      0.079      0         0    1,188,250
+   eco_patch_first             eco        -0.456    -0.533     -0.143     0         0    --
+   eco_patch_first, lock       eco        -0.342    -0.385     -0.149     0         0    --
+   eco_route_held, route       eco        0.083     0.000      -0.165     --        18   --
+   eco_route_held, final       eco        -0.430    -0.430     0.031      --        20   --
+   eco_route_inplace, 7_2      eco        -0.060    -0.085     -0.118     --        0    --
+   eco_route_inplace, fin      eco        -0.100    -0.138     0.037      --        0    --
+   eco_route_inplace           sign-off   -0.100    -0.138     0.037      0         0    1,184,070
+   eco_route_hold, h1 7_2      eco        -0.069    -0.128     -0.137     --        0    --
+   eco_route_hold, h1 fin      eco        -0.074    -0.074     0.007      --        0    --
+   eco_route_hold, h4 7_2      eco        -0.188    -0.188     -0.114     --        0    --
+   eco_route_hold, h5 fin      eco        0.009     0.000      -0.005     --        0    --
+   eco_held_signoff, 7_2       eco        -0.068    -0.127     -0.137     --        0    --
+   eco_held_signoff, fin       eco        0.192     0.000      0.049      --        0    --
+   eco_held_signoff            sign-off   0.192     0.000      0.049      0         0    1,184,682
+   eco_held_clock, 7_2         eco        -0.273    -0.273     -0.127     --        0    --
+   eco_held_clock, fin         eco        -0.143    -0.315     0.088      --        0    --
+   eco_hold_margin, fin        eco        -0.005    -0.005     0.082      --        0    --
+   eco_held_sized, fin         eco        0.206     0.000      0.073      --        0    --
+   eco_held_sized              sign-off   0.206     0.000      0.073      0         0    1,184,861
+   eco_held_sized, din         eco        0.199     0.000      0.075      --        0    --
+   signoff_release_1_1, 1.0    sign-off   0.139     0.000      0.079      0         0    1,188,250
+   signoff_release_1_1, fin    eco        0.199     0.000      0.075      --        0    --
+   signoff_release_1_1         sign-off   0.199     0.000      0.075      0         0    1,185,302
+   ==========================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
 was not recorded. The current row adds the wire loads of the flow library
@@ -182,6 +185,12 @@ eco_held_sized rows are the repair round that sizes gates only
 and the full sign-off; the din row is the final database of the repair
 round that also sizes the SRAM write data drivers (commit 1d084c7),
 which has not been signed off.
+
+The signoff_release_1_1 rows are the release run of release 1.1
+(runs/signoff_release_1_1.rst): the 1.0 row is sign-off's own timing of
+the 1.0 configuration on the database that the run rebuilt, the fin row
+the ECO's final database in the flow's extraction, and the last row the
+ECO's sign-off with its cell area.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer

@@ -21,17 +21,17 @@ sdu_chip_eco,bench_event_cycles,448
 sdu_chip_eco,bench_sort_latency_cycles,737
 sdu_chip_eco,bench_workload_end_ns,5.52033e+06
 sdu_chip_eco,bench_workload_start_ns,5.33641e+06
-sdu_chip_eco,cell_area_um2,1.18486e+06
+sdu_chip_eco,cell_area_um2,1.1853e+06
 sdu_chip_eco,core_area_um2,3.86358e+06
 sdu_chip_eco,die_area_um2,7.24686e+06
-sdu_chip_eco,excepted_endpoints,6424
+sdu_chip_eco,excepted_endpoints,6420
 sdu_chip_eco,exceptions,25
-sdu_chip_eco,hold_slack_ns,0.07341
+sdu_chip_eco,hold_slack_ns,0.075091
 sdu_chip_eco,max_delays_ns,96.666
 sdu_chip_eco,multicycles,3
 sdu_chip_eco,period_ns,8.333
-sdu_chip_eco,power_mw,96.9309
-sdu_chip_eco,setup_slack_ns,0.206294
+sdu_chip_eco,power_mw,96.9599
+sdu_chip_eco,setup_slack_ns,0.199431
 sdu_chip_eco,synth_cells,56191
-sdu_chip_eco,timed_endpoints,65858
-sdu_chip_eco,wire_length_um,4.18847e+06
+sdu_chip_eco,timed_endpoints,65856
+sdu_chip_eco,wire_length_um,4.18639e+06
