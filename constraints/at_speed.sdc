@@ -87,11 +87,19 @@ set_false_path -hold -to $level_outputs
 #--------------------------------------------------------------
 # Chip reset
 #--------------------------------------------------------------
-# rst_n is asynchronous to every clock. It reaches the reset
-# synchronizers and the SPI frame logic, which is idle while
-# spi_sclk is stopped. The release is bounded to one core period,
-# and removal is not checked because no clock is related to it.
+# rst_n is asynchronous to every clock. The interface specification
+# (section 8) counts the release from edge 0, the first rising clk or
+# det_clk edge at least 3 ns after rst_n rises at the pin, and each
+# domain leaves reset after its edge 1. The release must therefore reach
+# the first stage of each reset synchronizer within 3 ns, recovery
+# included and clock latency ignored. The second stages are sampled one
+# edge later, and the SPI frame logic is idle while spi_sclk is stopped
+# and is released by spi_cs_n, so every other path from rst_n is bounded
+# to one core period. Removal is not checked because no clock is related
+# to it.
+set reset_sync_first [get_pins {u_core/u_*_reset_sync/stage_q[0]*/RESET_B}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync_first
 set_false_path -hold -from [get_ports rst_n]
 
 #--------------------------------------------------------------
