@@ -228,7 +228,8 @@ of at most 1 ns at the pin. The timing assumes a 50% duty cycle and leaves
    sort_clk  out  60 MHz        16.67 ns  clk divided by two, from its falling edge
    ========  ===  ============  ========  =========================================
 
-det_clk and spi_sclk are asynchronous to clk. sort_clk runs whenever clk
+det_clk and spi_sclk are asynchronous to clk. det_clk runs at 50 MHz or
+less. sort_clk runs whenever clk
 runs and the core is out of reset, and is low while the core is in reset.
 
 4.2 Resets
@@ -242,7 +243,7 @@ specification, section 8).
    ==========  ========================  =======================================================
    Reset       Minimum length            Condition
    ==========  ========================  =======================================================
-   rst_n       100 ns                    clk and det_clk running; must not rise while spi_cs_n is low
+   rst_n       100 ns                    clk and det_clk running
    CORE_RST    1 us                      set and cleared by two SPI writes
    DET_RST     1 us                      set and cleared by two SPI writes
    spi_cs_n    80 ns high                between frames

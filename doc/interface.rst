@@ -102,7 +102,7 @@ edge of det_clk and bits 15..0 on the following falling edge. det_frame is
 sampled on the rising edge only, and is high for the rising edge of each of
 the 64 words. det_frame must be low for at least one rising edge between
 frames, so frames can start at most every 65 det_clk cycles (156 core
-cycles). det_clk runs continuously, and must make at least two rising edges
+cycles). det_clk runs at 50 MHz or less. It runs continuously, and must make at least two rising edges
 after the last beat of a frame before the first pass of that event can end
 (section 6.3).
 
@@ -127,7 +127,9 @@ The cases that follow are defined.
    fewer than 64 words          the event is completed with stale words and aborted;
                                 FRAME_ERRORS increments
    det_clk stops in a frame     the frame stays open; when det_clk runs again the frame
-                                continues and is judged by its word count as above
+                                continues and is judged by its word count as above. A
+                                stop before the second rising edge after the last beat
+                                delays the sort word by the length of the stop
    frame while buffer is full   the whole frame is dropped; DROPS increments and the
                                 OVERRUN flag is set
    frame during padding         a frame that starts while the receiver still completes a
@@ -140,7 +142,7 @@ falls before it can take a new frame.
 
 An aborted event still produces a sort word, in order, with the abort bit set
 (section 4). A dropped frame produces no sort word and takes no sequence
-number.
+number. A dropped frame counts in DROPS alone.
 
 4 Sort-decision bus
 ===================
@@ -165,7 +167,8 @@ including aborted ones, in the order of arrival. The fields are listed below.
 ----------
 
 sort_clk is clk divided by two (60 MHz). It runs whenever clk runs and the
-core is out of reset, and is low while the core is in reset. A word is valid
+core is out of reset, and is low while the core is in reset. Setting CORE_RST
+may end a high phase of sort_clk after half a core period. A word is valid
 for exactly one sort_clk cycle, with sort_valid high. sort_data and
 sort_valid change once per sort_clk cycle, launched 1.5 core periods before
 the rising edge of sort_clk at which the nozzle electronics sample them, so
@@ -177,7 +180,8 @@ sort_data holds the last word sent (0 after reset).
 -----------
 
 The sort latency of an event is counted in core cycles from the falling
-det_clk edge that carries the last half word of the event to the rising
+det_clk edge that carries the last half word of the event (for a short frame,
+from its last beat) to the rising
 sort_clk edge at which its sort_valid is sampled high. At six lanes every
 sort word, aborted or not, has a latency of at most 750 core cycles.
 
@@ -206,7 +210,8 @@ when it rises. Every access is one 32-bit word at a 16-bit word address.
    ============  ================================================================
 
 A write takes effect only if the frame has at least 56 clocks, and in a burst
-each word takes effect when its 32nd bit has been clocked in. Clocks beyond
+each word takes effect when its 32nd bit has been clocked in. Burst addresses
+wrap from 0xFFFF to 0x0000. Clocks beyond
 the formats above are ignored. A frame with another command does nothing.
 spi_mosi is ignored after the address of a read. spi_miso is 0 outside the
 data phase of a read.
@@ -242,7 +247,9 @@ The timing parameters at the pins are listed below.
 
 Registers and histograms can be read at any time. Matrix and gate memory
 accesses are refused while CTRL.RUN or STATUS.RUNNING is 1: a write is ignored, a read returns
-0, and STATUS.MEM_ERR is set.
+0, and STATUS.MEM_ERR is set. An access is judged within 100 ns after its
+request clock: the 24th clock of a read, the first turnaround clock of a later
+burst read word, or the last clock of a written word.
 
 6 Operation
 ===========
@@ -258,7 +265,9 @@ stat_run. A frame whose first beat comes while stat_run is low is ignored and
 not counted. Clearing RUN stops the taking of new frames. Events already in
 the buffer are finished and their sort words sent, and stat_run then falls.
 A frame that starts within 100 ns of a change of stat_run may be taken or
-ignored.
+ignored. A CTRL write takes effect within 200 ns after its last clock, and a
+frame that starts within that time of the write that clears RUN may be taken
+or ignored.
 
 6.2 Datapath
 ------------
@@ -365,7 +374,8 @@ A sort word leaves the chip when sort_valid rises at the pin. A host read
 returns the count after every increment of every event whose
 sort word left the chip before the read frame's address was complete, and may
 or may not include the increments of the event whose sort word leaves during
-the read frame. A clear is ordered in the same way: the increments of an
+the read frame, and never those of an event whose sort word leaves after the
+read frame. A clear is ordered in the same way: the increments of an
 event whose sort word leaves before the last clock of the HIST_CLEAR frame
 are cleared, those of an event whose sort word leaves more than 16 core
 cycles after it are counted, and in between either may happen.
@@ -373,8 +383,8 @@ cycles after it are counted, and in between either may happen.
 A read of a bank waits behind a clear of that bank. The SPI frame timing of
 section 5 leaves enough time behind a clear of one histogram, but not behind a
 512-cycle clear of both histograms of a bank, so the host must not complete
-the address of a read of that bank within 5 us after the end of such a
-HIST_CLEAR frame. Histogram contents are kept through CORE_RST and DET_RST.
+the address of a read (for a burst read, its first word) of that bank within
+5 us after the end of such a HIST_CLEAR frame. Histogram contents are kept through CORE_RST and DET_RST.
 
 7 Registers
 ===========
@@ -394,7 +404,8 @@ addresses read 0 and ignore writes.
    0x0001           CTRL          RW    [0] RUN, [1] CORE_RST, [2] DET_RST
    0x0002           STATUS        RO    [0] RUNNING, [1] OVERRUN, [2] BIST_DONE,
                                         [3] BIST_FAIL, [4] BIST_BUSY, [5] MEM_ERR
-   0x0003           CLEAR         W1C   [1] clears OVERRUN, [5] clears MEM_ERR
+   0x0003           CLEAR         W1C   [1] clears OVERRUN, [5] clears MEM_ERR;
+                                        reads 0
    0x0004           EVENTS        RO    sort words sent, 32 bits, wraps
    0x0005           ABORTS        RO    sort words sent with the abort bit, wraps
    0x0006           DROPS         RO    frames dropped, 16 bits, wraps
@@ -405,7 +416,8 @@ addresses read 0 and ignore writes.
    0x000A           SORT_REGION   RW    [5:0], [13:8], [21:16], [29:24] gates of
                                         region bits 0 to 3
    0x0010..0x0017   HIST_CFG      RW    [5:0] param, [13:8] gate, [16] enable
-   0x0018           HIST_CLEAR    WO    [7:0] histograms to clear, one bit each
+   0x0018           HIST_CLEAR    WO    [7:0] histograms to clear, one bit each;
+                                        reads 0
    0x0040..0x007F   GATE_HDR      RW    [5:0] xsel, [13:8] ysel, [21:16] parent,
                                         [22] has_parent, [26:24] count, [31] enable
    0x1000..0x15FF   MATRIX        RW    matrix memory m at 0x1000 + 0x200 m
@@ -413,11 +425,13 @@ addresses read 0 and ignore writes.
    0x3000..0x37FF   HIST          RO    histogram h, bin i at 0x3000 + 0x100 h + i
    ===============  ============  ====  ==============================================
 
-Every RW register resets to 0. OVERRUN and MEM_ERR are cleared only by rst_n
+Bits not listed read 0 and ignore writes. Every RW register resets to 0.
+OVERRUN and MEM_ERR are cleared only by rst_n
 and by CLEAR. GATE_HDR, SORT_REGION and HIST_CFG must be written while RUN is
 0, and a write while sorting takes effect from an event that is not
 specified. The counters reset to 0 on rst_n and on
-CORE_RST. DROPS and FRAME_ERRORS are kept by the detector receiver and reset
+CORE_RST. A read of EVENTS or ABORTS counts every sort word that left before
+its address was complete and may count those that leave during the frame. DROPS and FRAME_ERRORS are kept by the detector receiver and reset
 on rst_n, CORE_RST and DET_RST.
 stat_run equals STATUS.RUNNING, stat_overrun equals STATUS.OVERRUN, and
 stat_bist_done and stat_bist_fail equal STATUS.BIST_DONE and BIST_FAIL.
@@ -452,10 +466,14 @@ w0; down r0 w1; down r1 w0; r0) with all-zero and all-one words on all ten
 memories at once, through their BIST ports, in less than 6,000 core cycles.
 BIST_BUSY is 1 meanwhile. BIST_RESULT then holds a fail flag for each memory
 in the order evbuf, mtx0, mtx1, mtx2, gmem0, gmem1, hist0, hist1, hist2,
-hist3, and BIST_DONE and BIST_FAIL (any flag) are set. With INJECT set, the
-comparator of memory INJECT_SRAM expects bit 0 inverted, which must make that
-memory fail. A BIST run destroys the contents of every memory. A START write
-while RUN or RUNNING is 1, or while BIST runs, is ignored.
+hist3, and BIST_DONE and BIST_FAIL (any flag) are set. START clears
+BIST_DONE, BIST_FAIL and the fail flags. With INJECT set, the comparator of
+memory INJECT_SRAM expects bit 0 inverted, which must make that memory fail.
+INJECT_SRAM 10 to 15 selects no memory. A complete BIST run leaves every
+memory word 0, and one that rst_n cuts leaves the contents undefined. A START
+write while RUN or RUNNING is 1, or while BIST runs, is ignored. While
+BIST_BUSY is 1 the host must not write CTRL, HIST_CLEAR or a memory, and
+memory and histogram reads return no defined value.
 
 8 Resets
 ========
@@ -480,7 +498,11 @@ minimum length.
 rst_n is asserted asynchronously and released synchronously in each clock
 domain. The registers (CTRL, SORT_REGION, HIST_CFG, GATE_HDR, BIST_CTRL) keep
 their values through CORE_RST and DET_RST. CORE_RST and DET_RST are set and
-cleared by two SPI writes, which are always more than 1 us apart.
+cleared by two SPI writes, which are always more than 1 us apart. CORE_RST
+clears RUNNING; with RUN at 1 it rises again after CORE_RST is cleared, once
+the cofactors are copied. CORE_RST and rst_n drop the increments that a bank
+has not applied, those of an event whose sort word left less than 20 core
+cycles before included.
 
 The release of rst_n is counted in rising edges of clk and of det_clk at their
 pins. Edge 0 of a clock is its first rising edge at least 3 ns after rst_n
@@ -526,7 +548,8 @@ high for the time given in section 5.2. A frame that rst_n cuts short is
 therefore ignored to its end. Its clocks after the release write nothing,
 spi_miso stays 0 from the fall of rst_n until spi_cs_n rises, and the next
 frame is taken whole. A write whose last clock comes at least 100 ns before
-rst_n falls takes effect, and a later one may be lost.
+rst_n falls takes effect, and a later one may be lost. rst_n stops a histogram
+clear in progress, which leaves its histograms partly cleared.
 
 While CORE_RST is 1, matrix and gate memory accesses are refused as while
 sorting (MEM_ERR is set), histogram reads return 0 and HIST_CLEAR writes are

@@ -205,10 +205,17 @@ is 0.25 ns and hold uncertainty 50 ps on all clocks.
    sort_clk  generated on port sort_clk  16.666 ns                             clk divided by two   sort bus at the board
    ========  ==========================  ====================================  ===================  =============================
 
-Signals cross between clock domains only through sdu_sync chains. They are the
-Gray write pointer and the Gray DROPS and FRAME_ERRORS counters out of det_clk,
-the released-event pointer and RUN into det_clk, the SPI request and its read
-data, and the asynchronous inputs rst_n and spi_cs_n.
+Synchronizers carry most signals between clock domains. sdu_sync chains carry
+the Gray write pointer and the Gray DROPS and FRAME_ERRORS counters out of
+det_clk, the released-event pointer and RUN into det_clk, the toggle of the SPI
+request and the branch of spi_cs_n that enables the frame logic, and
+sdu_reset_sync releases rst_n (section 4.3). Three other schemes serve the SPI
+port. The request words are held stable and sampled through a clock gate that
+the synchronized toggle opens. The read word is loaded by spi_sclk at the end
+of the turnaround without a synchronizer, kept safe by the maximum-delay
+constraint, the turnaround length and the host's 5 us rule after a clear of
+both histograms of a bank (interface specification, section 6.6). spi_cs_n
+resets the frame logic asynchronously.
 
 4.2 Output timing
 -----------------
