@@ -70,6 +70,8 @@ Area is the standard-cell area, buffers and ties included.
    signoff_release_1_1, 1.0    sign-off   0.139     0.000      0.079      0         0    1,188,250
    signoff_release_1_1, fin    eco        0.199     0.000      0.075      --        0    --
    signoff_release_1_1         sign-off   0.199     0.000      0.075      0         0    1,185,302
+   rst_bound, 1.0              sign-off   0.139     0.000      0.079      --        --   --
+   rst_bound                   sign-off   0.199     0.000      0.075      --        --   1,185,302
    ==========================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -191,6 +193,12 @@ The signoff_release_1_1 rows are the release run of release 1.1
 the 1.0 configuration on the database that the run rebuilt, the fin row
 the ECO's final database in the flow's extraction, and the last row the
 ECO's sign-off with its cell area.
+
+The rst_bound rows are the timing of both final databases, rebuilt from
+an empty build folder with the release of rst_n bounded to 3 ns at the
+first reset synchronizer stages (runs/rst_bound.rst): sign-off's slack of
+the 1.0 configuration, and the timing, frozen, placement and routing
+checks of release 1.1 with its cell area. The DRC deck was not run.
 
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer

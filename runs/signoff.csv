@@ -6,10 +6,10 @@ sdu_chip,bench_workload_start_ns,5.33641e+06
 sdu_chip,cell_area_um2,1.18825e+06
 sdu_chip,core_area_um2,3.86358e+06
 sdu_chip,die_area_um2,7.24686e+06
-sdu_chip,excepted_endpoints,6416
-sdu_chip,exceptions,25
+sdu_chip,excepted_endpoints,6422
+sdu_chip,exceptions,26
 sdu_chip,hold_slack_ns,0.07873
-sdu_chip,max_delays_ns,96.666
+sdu_chip,max_delays_ns,99.666
 sdu_chip,multicycles,3
 sdu_chip,period_ns,8.333
 sdu_chip,power_mw,96.9633
@@ -24,10 +24,10 @@ sdu_chip_eco,bench_workload_start_ns,5.33641e+06
 sdu_chip_eco,cell_area_um2,1.1853e+06
 sdu_chip_eco,core_area_um2,3.86358e+06
 sdu_chip_eco,die_area_um2,7.24686e+06
-sdu_chip_eco,excepted_endpoints,6420
-sdu_chip_eco,exceptions,25
+sdu_chip_eco,excepted_endpoints,6426
+sdu_chip_eco,exceptions,26
 sdu_chip_eco,hold_slack_ns,0.075091
-sdu_chip_eco,max_delays_ns,96.666
+sdu_chip_eco,max_delays_ns,99.666
 sdu_chip_eco,multicycles,3
 sdu_chip_eco,period_ns,8.333
 sdu_chip_eco,power_mw,96.9599
