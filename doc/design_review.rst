@@ -283,12 +283,16 @@ named.
        specification, section 8). After a timed release reset_pin checks the
        sort_clk phase and sends frames that start on det_clk edges 2 and 3,
        both ignored because rst_n clears RUN, then a frame once stat_run
-       is high.
+       is high. The functional and BIST constraints bound the paths from
+       rst_n to the first synchronizer stages to the 3 ns from which
+       section 8 counts edge 0.
      - +test=reset_pin (timed release, sort_clk phase, frames on det_clk
-       edges 2 and 3)
+       edges 2 and 3); slack check of the 3 ns bound
      - reset_pin passes (signoff_release2 bench); mutant 13, the bypass of
        the register-domain synchronizer, still survives because every frame
-       after rst_n is ignored until stat_run rises (runs/mutants_fourth)
+       after rst_n is ignored until stat_run rises (runs/mutants_fourth);
+       worst first-stage path +1.589 ns against 3 ns at slow in release
+       1.1 (rst_bound)
    * - S5 A scan_en buffer over its load in the shift mode only
      - In run signoff_release the buffer u_core/fanout14089 of the scan_en
        tree, a sg13g2_buf_1, drove 341 fF at slow against 300 fF. The

@@ -19,10 +19,12 @@ Figures that were measured name the run that made them. Run signoff_release2
 is the full sign-off of release 1.0, from the sources of commit 8e60e9f. It
 rebuilt the last-fix and finish stages on the earlier stages of run
 signoff_release, which had built every stage in a fresh clone from the same
-inputs. Every table and picture of this datasheet belongs to release 1.0.
+inputs. Every table and picture of this datasheet belongs to release 1.0
+but the slack at the pins (section 5.2), which is release 1.1's under the
+constraints that bound the release of rst_n to 3 ns (run rst_bound).
 Release 1.1 changes the histogram banks' logic alone (saturating bins)
 and keeps the pads, pins and outline. make handoff builds its views from
-the ECO database (section 7), and its tables replace these once its
+the ECO database (section 7), and its other tables replace these once its
 release run has signed it off.
 
 2 Die and pad ring
@@ -250,8 +252,13 @@ specification, section 8).
    ==========  ========================  =======================================================
 
 rst_n is asserted asynchronously and released synchronously inside each
-clock domain, so the board needs no relation between rst_n and any clock. In
-scan shift (test_mode 1) rst_n drives every register reset directly.
+clock domain, so the board needs no relation between rst_n and any clock. A
+board that counts clock edges from the release counts them from the first
+rising edge at least 3 ns after rst_n rises (sdu_chip interface
+specification, section 8); the functional and BIST constraints hold every
+path from rst_n to the first stage of a reset synchronizer to those 3 ns,
+recovery included (section 5.1). In scan shift (test_mode 1) rst_n drives
+every register reset directly.
 
 5 Timing at the pins
 ====================
@@ -272,7 +279,8 @@ the constraints of each mode apply at the pins.
    func, bist  spi_mosi, spi_cs_n           change 0 to 35 ns after falling spi_sclk
    func, bist  spi_miso                     output delay 35 ns max, 0 ns min, to rising spi_sclk
    func, bist  stat_*, scan_out[3:0]        settled 25 ns after the clk edge, no hold
-   func, bist  rst_n                        asynchronous, released inside the chip within 8.333 ns
+   func, bist  rst_n                        asynchronous; released within 3 ns at the first stage
+                                            of each reset synchronizer, 8.333 ns elsewhere
    shift       tester inputs                change 5 to 15 ns after rising clk
    shift       every output                 strobed 5 ns before the next rising clk
    shift       rst_n                        asynchronous, released inside the chip within 20 ns
@@ -287,56 +295,60 @@ with scan_en driven by the tester like the other inputs.
 5.2 Slack
 ---------
 
-The worst slack of every interface, as sign-off measured it with extracted
-parasitics and 5% on-chip variation, is listed below. It is generated from
-sign-off's timing results by scripts/handoff/pin_timing.tcl. A figure is the
+The worst slack of every interface of release 1.1, as sign-off measured it
+with extracted parasitics and 5% on-chip variation on its final database
+(run rst_bound), is listed below. It is generated from sign-off's timing
+results by scripts/handoff/pin_timing.tcl. A figure is the
 worst slack of the paths that start at an input pin or end at an output pin
 of the group, and recovery and removal at spi_cs_n and rst_n count as setup
 and hold. A dash means that no such path was reported: the status and scan
 outputs have no hold requirement in the functional modes, rst_n is bounded
 by a maximum delay alone, and in shift mode the worst hold path at the
-detector registers starts inside the chip.
+detector registers starts inside the chip. The worst rst_n path of the
+functional and BIST modes ends at the first stage of the core reset
+synchronizer against the 3 ns bound: 1.411 ns with recovery at the slow
+corner.
 
 .. begin pin_timing
 
-.. table:: Worst slack at the pins (run signoff_release2)
+.. table:: Worst slack at the pins (run rst_bound)
 
    =====  ===============  ===============  ===============  ==============  ==============
    Mode   Pins             Setup slow (ns)  Setup fast (ns)  Hold slow (ns)  Hold fast (ns)
    =====  ===============  ===============  ===============  ==============  ==============
    func   det_data[15:0]   +2.014           +3.629           +0.749          +0.104
-   func   det_frame        +3.515           +4.112           +0.502          +0.486
-   func   sort_data[15:0]  +4.984           +5.110           +1.852          +2.637
-   func   sort_valid       +5.247           +5.195           +1.849          +2.630
-   func   spi_cs_n         +2.189           +3.384           +40.782         +40.619
-   func   spi_mosi         +2.710           +3.551           +38.985         +39.506
+   func   det_frame        +3.538           +4.118           +0.478          +0.479
+   func   sort_data[15:0]  +4.983           +5.099           +1.871          +2.637
+   func   sort_valid       +5.226           +5.179           +1.868          +2.645
+   func   spi_cs_n         +2.188           +3.384           +40.782         +40.619
+   func   spi_mosi         +2.710           +3.551           +38.984         +39.506
    func   spi_miso         +37.810          +41.769          +5.948          +2.268
-   func   stat_*           +15.887          +21.090          --              --
-   func   rst_n            +6.166           +7.001           --              --
-   func   scan_out[3:0]    +15.692          +21.053          --              --
+   func   stat_*           +16.086          +21.152          --              --
+   func   rst_n            +1.589           +2.435           --              --
+   func   scan_out[3:0]    +15.691          +21.053          --              --
    bist   det_data[15:0]   +2.014           +3.629           +0.749          +0.104
-   bist   det_frame        +3.515           +4.112           +0.502          +0.486
-   bist   sort_data[15:0]  +4.984           +5.110           +1.852          +2.637
-   bist   sort_valid       +5.247           +5.195           +1.849          +2.630
-   bist   spi_cs_n         +2.189           +3.384           +40.782         +40.619
-   bist   spi_mosi         +2.710           +3.551           +38.985         +39.506
+   bist   det_frame        +3.538           +4.118           +0.478          +0.479
+   bist   sort_data[15:0]  +4.983           +5.099           +1.871          +2.637
+   bist   sort_valid       +5.226           +5.179           +1.868          +2.645
+   bist   spi_cs_n         +2.188           +3.384           +40.782         +40.619
+   bist   spi_mosi         +2.710           +3.551           +38.984         +39.506
    bist   spi_miso         +37.810          +41.769          +5.948          +2.268
-   bist   stat_*           +15.887          +21.090          --              --
-   bist   rst_n            +6.166           +7.001           --              --
-   bist   scan_out[3:0]    +15.692          +21.053          --              --
-   shift  det_data[15:0]   +3.104           +4.201           --              --
-   shift  det_frame        +24.561          +24.330          +3.294          +4.192
-   shift  sort_clk         +5.456           +10.419          +27.527         +23.332
-   shift  sort_data[15:0]  +26.495          +31.157          +6.848          +2.744
-   shift  sort_valid       +26.758          +31.242          +6.846          +2.736
-   shift  spi_cs_n         +25.562          +24.736          +2.510          +3.864
-   shift  spi_mosi         +24.069          +24.178          +2.483          +3.813
-   shift  spi_miso         +26.308          +31.076          +7.306          +2.895
-   shift  stat_*           +25.637          +30.840          +6.997          +2.812
-   shift  rst_n            +12.516          +17.018          --              --
-   shift  scan_en          +0.763           +3.485           +4.292          +4.367
-   shift  scan_in[3:0]     +5.424           +5.064           +2.552          +3.849
-   shift  scan_out[3:0]    +25.442          +30.803          +7.174          +2.852
+   bist   stat_*           +16.086          +21.152          --              --
+   bist   rst_n            +1.589           +2.435           --              --
+   bist   scan_out[3:0]    +15.691          +21.053          --              --
+   shift  det_data[15:0]   +3.112           +4.206           --              --
+   shift  det_frame        +24.592          +24.342          +3.260          +4.179
+   shift  sort_clk         +5.457           +10.419          +27.527         +23.332
+   shift  sort_data[15:0]  +26.495          +31.146          +6.868          +2.744
+   shift  sort_valid       +26.737          +31.226          +6.865          +2.751
+   shift  spi_cs_n         +25.570          +24.742          +2.500          +3.858
+   shift  spi_mosi         +24.078          +24.184          +2.473          +3.807
+   shift  spi_miso         +26.299          +31.070          +7.315          +2.901
+   shift  stat_*           +25.836          +30.902          +7.018          +2.828
+   shift  rst_n            +12.585          +17.032          --              --
+   shift  scan_en          +0.764           +3.485           +4.361          +4.400
+   shift  scan_in[3:0]     +5.424           +5.064           +2.542          +3.843
+   shift  scan_out[3:0]    +25.441          +30.803          +7.175          +2.853
    =====  ===============  ===============  ===============  ==============  ==============
 
 .. end pin_timing
