@@ -600,20 +600,25 @@ commit.
    ===========================  ==============================================================
 
 The views of release 1.0 were built from run signoff_release2. Those of
-release 1.1 were built with ``make handoff`` (112 s) from the database and
-sign-off of its release run signoff_release_1_1, in the run's clone
-(runs/signoff_release_1_1.rst). That run read SIGNOFF OPEN, so release
-1.1 is not signed off. The table below says how the two sets compare,
-file by file.
+release 1.1 were built with ``make handoff`` (76 s) from the final
+database and GDS of run rst_bound, which rebuilt the stages of the
+release run signoff_release_1_1 with the 3 ns bound on rst_n, and from
+the parasitics of its timing sign-off, in the run's clone
+(runs/rst_bound.rst). The release run read SIGNOFF OPEN, so release 1.1
+is not signed off. The table below says how the two sets compare, file
+by file. The SDC row compares the views of run rst_bound with those that
+the same database gives under the constraints before the bound, which
+the release run found equal to release 1.0's.
 
 .. table:: Views by release
 
    ===========================  =====================================================
-   File                         Release 1.1 (signoff_release_1_1) against release 1.0
+   File                         Release 1.1 (rst_bound) against release 1.0
    ===========================  =====================================================
    sdu_chip_pads.csv            same
-   sdu_chip_func.sdc, _bist,    same
-   _shift.sdc
+   sdu_chip_func.sdc, _bist     adds the 3 ns bound from rst_n to the first stages
+                                of the three reset synchronizers
+   sdu_chip_shift.sdc           same
    sdu_chip.lef                 same outline and pins; blockages differ
    sdu_chip.v, sdu_chip_pg.v    the changed cones of the four histogram banks
    sdu_chip_*.spef              new extraction

@@ -61,8 +61,8 @@ development build shared the machine, and the later stages less.
 =============
 
 ``signoff run signoff/sdu_chip_eco.toml --only
-timing,frozen,goals,placement,routing,record -j 7`` on the ECO's final
-database took 248 s:
+timing,frozen,goals,placement,routing,record -j 7 --out
+build/signoff/rst_11_after`` on the ECO's final database took 248 s:
 
 .. code-block:: text
 
@@ -161,8 +161,12 @@ ns before the change and +1.589, +1.592 and +2.100 ns after it at slow.
 5 Views
 =======
 
-The SDC and timing model views of release 1.1 were built from the final
-database and this run's parasitics with both constraint sets. The
+``make eco-gds`` then built the ECO's GDS in the run's clone (1,711 s),
+and ``make handoff HANDOFF_SIGNOFF=build/signoff/rst_11_after
+HANDOFF_RUN=rst_bound`` the 14 views of release 1.1 in 76 s, with the
+parasitics of the release 1.1 reading above. The SDC and timing model
+views were also built from the same database and parasitics with the
+constraints of aff20eb. The
 functional and BIST SDCs differ only by the new set_max_delay of 3 ns;
 the shift SDC is the same. The three timing models hold the same lines
 in another order of arcs and pins, since the model writer does not keep
