@@ -220,18 +220,17 @@ of at most 1 ns at the pin. The timing assumes a 50% duty cycle and leaves
 
 .. table:: Clocks
 
-   ========  ===  ============  ========  =========================================
-   Pin       Dir  Frequency     Period    Use
-   ========  ===  ============  ========  =========================================
-   clk       in   120 MHz       8.333 ns  core clock
-   clk       in   25 MHz        40 ns     scan shift and capture (test_mode 1)
-   det_clk   in   50 MHz        20 ns     detector bus, data on both edges
-   spi_sclk  in   12.5 MHz max  80 ns     SPI mode 0
-   sort_clk  out  60 MHz        16.67 ns  clk divided by two, from its falling edge
-   ========  ===  ============  ========  =========================================
+   ========  ===  ==============  ========  =========================================
+   Pin       Dir  Frequency       Period    Use
+   ========  ===  ==============  ========  =========================================
+   clk       in   120 MHz         8.333 ns  core clock
+   clk       in   25 MHz          40 ns     scan shift and capture (test_mode 1)
+   det_clk   in   49.9 to 50 MHz  20 ns     detector bus, data on both edges
+   spi_sclk  in   12.5 MHz max    80 ns     SPI mode 0
+   sort_clk  out  60 MHz          16.67 ns  clk divided by two, from its falling edge
+   ========  ===  ==============  ========  =========================================
 
-det_clk and spi_sclk are asynchronous to clk. det_clk runs at 50 MHz or
-less. sort_clk runs whenever clk
+det_clk and spi_sclk are asynchronous to clk. sort_clk runs whenever clk
 runs and the core is out of reset, and is low while the core is in reset.
 
 4.2 Resets

@@ -102,7 +102,7 @@ edge of det_clk and bits 15..0 on the following falling edge. det_frame is
 sampled on the rising edge only, and is high for the rising edge of each of
 the 64 words. det_frame must be low for at least one rising edge between
 frames, so frames can start at most every 65 det_clk cycles (156 core
-cycles). det_clk runs at 50 MHz or less. It runs continuously, and must make at least two rising edges
+cycles). det_clk runs at 49.9 to 50 MHz. It runs continuously, and must make at least two rising edges
 after the last beat of a frame before the first pass of that event can end
 (section 6.3).
 
