@@ -29,7 +29,7 @@ FLOOR_IN    := $(BUILD)/1_synth.v $(FLOW_LIB) $(FLOW)/floorplan.tcl $(FLOW)/io.t
 PLACE_IN    := $(BUILD)/2_floorplan.odb $(FLOW_LIB) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(SDC_FILES)
 
 .PHONY: synth floorplan place ci-flow check-floorplan picture clean-flow FORCE
-.PHONY: cts route finish gds eco fix picture-route
+.PHONY: cts route finish gds eco fix setup picture-route
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,13 +94,16 @@ ECO_IN      := $(BUILD)/5_route.odb $(FLOW_LIB) $(FLOW)/eco.tcl flow/lib/clock.t
                flow/lib/eco.tcl flow/lib/eco_route.tcl $(SDC_FILES)
 FIX_IN      := $(BUILD)/5_2_eco.odb $(FLOW_LIB) $(FLOW)/eco_fix.tcl flow/lib/clock.tcl flow/lib/eco.tcl flow/lib/skew.tcl \
                flow/lib/eco_route.tcl $(SDC_FILES)
-FINISH_IN   := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
+SETUP_IN    := $(BUILD)/5_3_fix.odb $(FLOW_LIB) $(FLOW)/eco_setup.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl \
+               $(SDC_FILES)
+FINISH_IN   := $(BUILD)/5_4_setup.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
 GDS_IN      := $(BUILD)/6_final.odb $(FLOW_LIB) $(FLOW)/gds.tcl flow/lib/stream.py flow/lib/metal_fill.py
 
 cts:     $(BUILD)/4_cts.odb
 route:   $(BUILD)/5_route.odb
 eco:     $(BUILD)/5_2_eco.odb
 fix:     $(BUILD)/5_3_fix.odb
+setup:   $(BUILD)/5_4_setup.odb
 finish:  $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 
@@ -116,7 +119,10 @@ $(STAMPS)/eco.hash: $(BUILD)/5_route.odb FORCE
 $(STAMPS)/fix.hash: $(BUILD)/5_2_eco.odb FORCE
 	$(call stamp,$(FIX_IN),$(SDC) $(shell openroad -version))
 
-$(STAMPS)/finish.hash: $(BUILD)/5_3_fix.odb FORCE
+$(STAMPS)/setup.hash: $(BUILD)/5_3_fix.odb FORCE
+	$(call stamp,$(SETUP_IN),$(SDC) $(shell openroad -version))
+
+$(STAMPS)/finish.hash: $(BUILD)/5_4_setup.odb FORCE
 	$(call stamp,$(FINISH_IN),$(SDC) $(shell openroad -version))
 
 $(STAMPS)/gds.hash: $(BUILD)/6_final.odb FORCE
@@ -142,8 +148,14 @@ $(BUILD)/5_3_fix.odb: $(STAMPS)/fix.hash
 	$(call run_stage,5_3_fix,$(OPENROAD) $(FLOW)/eco_fix.tcl)
 	@grep -E "^(eco|route:|timing:|hold|clock 5_3_fix)" $(LOGS)/5_3_fix.log
 
+# Setup sizing on the extracted wires, when the fix stage's detour round
+# left setup under its floor
+$(BUILD)/5_4_setup.odb: $(STAMPS)/setup.hash
+	$(call run_stage,5_4_setup,$(OPENROAD) $(FLOW)/eco_setup.tcl)
+	@grep -E "^(eco|route:|timing:|hold|clock 5_4_setup)" $(LOGS)/5_4_setup.log
+
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
-	$(call run_stage,6_final,env FINISH_FROM=5_3_fix $(OPENROAD) $(FLOW)/finish.tcl)
+	$(call run_stage,6_final,env FINISH_FROM=5_4_setup $(OPENROAD) $(FLOW)/finish.tcl)
 	@grep -E "^(finish checks|timing:)" $(LOGS)/6_final.log
 
 # The GDS is a stage of its own, so that the ECO of release 1.1 starts
@@ -198,6 +210,7 @@ FINAL_DB    ?= $(BUILD)/6_final.odb
 RESET_RTL   ?=
 
 .PHONY: scan-shift reset-x check-clock check-current check-layers check-final own-checks
+.PHONY: check-antenna check-tm2 check-gds-cases
 
 scan-shift:
 	python3 -B scripts/scan_shift.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(CHECK_DB))
@@ -217,4 +230,27 @@ check-layers: $(FINAL_DB)
 check-final: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-own-checks: scan-shift reset-x check-clock check-current check-layers check-final
+# Antenna ratios with a diode counted only from the layer that joins it,
+# and TM2.bR, on the final GDS (scripts/check_gds.py). check-gds-cases
+# runs both on the cases of tests/cases/gds, two of which must fail.
+PYTHON_EXE  ?= python3
+FINAL_GDS   ?= $(FINAL_DB:.odb=.gds)
+GDS_CHECKS  ?= $(dir $(FINAL_DB))checks
+GDS_CASES   := build/gds_cases
+
+check-antenna: $(FINAL_GDS)
+	$(PYTHON_EXE) -B scripts/check_gds.py antenna $(FINAL_GDS) $(GDS_CHECKS) --threads 4
+
+check-tm2: $(FINAL_GDS)
+	$(PYTHON_EXE) -B scripts/check_gds.py tm2 $(FINAL_GDS) $(GDS_CHECKS)
+
+check-gds-cases: tests/cases/gds/make_gds.py scripts/check_gds.py
+	$(KLAYOUT) -b -r tests/cases/gds/make_gds.py -rd cells=$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	  -rd out=$(GDS_CASES)
+	! $(PYTHON_EXE) -B scripts/check_gds.py tm2 $(GDS_CASES)/tm2_close.gds $(GDS_CASES)/tm2_close
+	$(PYTHON_EXE) -B scripts/check_gds.py tm2 $(GDS_CASES)/tm2_apart.gds $(GDS_CASES)/tm2_apart
+	! $(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_long.gds $(GDS_CASES)/antenna_long
+	$(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_diode.gds $(GDS_CASES)/antenna_diode
+	@echo "check-gds-cases: both bad layouts fail and both good ones pass"
+
+own-checks: scan-shift reset-x check-clock check-current check-layers check-final check-antenna check-tm2

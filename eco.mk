@@ -161,10 +161,11 @@ ECO_OWN := CHECK_DB=$(ECO_BUILD)/6_final.odb CLOCK_DB=$(ECO_BUILD)/6_final.odb \
            FINAL_DB=$(ECO_BUILD)/6_final.odb SIGNOFF_IR=build/signoff/$(ECO_DESIGN)/ir \
            CHECK_SPEF=build/signoff/$(ECO_DESIGN)/parasitics RESET_RTL="$(ECO_RTL)"
 
-# Scan shift, reset, layers and floorplan targets need the database
-# alone; the clock and current checks read sign-off's parasitics and IR.
+# Scan shift, reset, layers, floorplan targets and the two GDS checks
+# need the layout alone; the clock and current checks read sign-off's
+# parasitics and IR.
 eco-own-early:
-	$(MAKE) -k scan-shift reset-x check-layers check-final $(ECO_OWN)
+	$(MAKE) -k scan-shift reset-x check-layers check-final check-tm2 check-antenna $(ECO_OWN)
 
 eco-own-late:
 	$(MAKE) -k check-clock check-current $(ECO_OWN)

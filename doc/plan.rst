@@ -408,6 +408,13 @@ vertical Metal4 supply pins of the macros. Over the rotated macros those pins
 run horizontally, so TopMetal1 straps cross them with stacked vias and Metal5
 stays free for the pad wires.
 
+The VDD and VSS rings stand 5 um apart, since TopMetal2 lines over 5 um
+wide need 5 um of space where they run side by side for more than 50 um
+(TM2.bR, a recommended rule of the kit). Where a pad connection on
+TopMetal2 passes closer than that to a strap of its own net, the
+floorplan stage joins the two with metal over their common run, and it
+stops on such a pair of different nets.
+
 The grid is sized for 1.25 times the peak workload power at 2% drop per rail,
 24 mV of 1.2 V. Sign-off analyses the drop at 1.0 times the workload's power,
 and a static drop scales with current, so its limit is 2.0 / 1.25 = 1.6%.
@@ -424,7 +431,7 @@ current density of the cell area and 30% of the power in the SRAMs.
    Part               Drawn size, each net                           Current             70% of LEF limit          Drop
    =================  =============================================  ==================  ========================  =======
    Pad connection     pad core-side pins to the ring                 19 mA a pad         11.2 mA/um on TopMetal2   in ring
-   Ring               10 um on TopMetal1 and TopMetal2               19 mA a pad         2.6 um needed             3 mV
+   Ring               10 um on TopMetal1 and TopMetal2, 5 um apart   19 mA a pad         2.6 um needed             3 mV
    TopMetal1 straps   4 um at the strap pitch, 75.6 um share         3.7 mA a strap      0.5 um needed             2.4 mV
    Via stacks, rails  stack on each rail under each TopMetal1 strap  0.06 mA a stack     0.28 mA a Via1 cut        2.6 mV
    SRAM straps        six 4 um Metal5 straps a macro                 2.9 mA a macro      3.0 um needed             1.5 mV
@@ -534,6 +541,19 @@ OpenROAD flow runs the floorplan, scan replacement, power grid, placement, scan
 stitching by location, clock tree, routing, finish (fill, seal ring, GDS,
 hand-off views) and ECO stages. make saves a database after each stage and
 redoes a stage when the content of its inputs changes.
+
+The router's antenna check sees neither the wire nor the gates inside an
+SRAM, and an SRAM's own wire takes up to 41% of an input's limit. So every
+SRAM input, and every cell input that an SRAM output drives, has an
+sg13g2_antennanp of its own on its net. Placement puts them in before
+legalization, 12 um outside the macro across its nearest edge or at the
+cell pin, and every later stage that adds or moves a pin of such a net
+adds a diode for each pin that has none within 40 um (centre to centre,
+Manhattan) before its legalization, which can push diodes further in
+crowded rows. The finish stage counts a pin without a diode of its own
+as a fault and reports those whose diode lies further than 40 um; the
+antenna ratios themselves are measured on the GDS (``make
+check-antenna``).
 
 The signoff command judges timing, IR drop, DRC, LVS and the figures of the
 workload run. The project's scripts check clock insertion delay and skew,

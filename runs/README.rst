@@ -72,6 +72,9 @@ Area is the standard-cell area, buffers and ties included.
    signoff_release_1_1         sign-off   0.199     0.000      0.075      0         0    1,185,302
    rst_bound, 1.0              sign-off   0.139     0.000      0.079      --        --   --
    rst_bound                   sign-off   0.199     0.000      0.075      --        --   1,185,302
+   macro_diodes, 5_3_fix       eco        -0.132    -0.929     -2.399     --        0    --
+   macro_diodes, 1.0 final     eco        0.044     0.000      -2.427     --        0    --
+   macro_diodes, 1.1 final     eco        -0.531    -2.269     -2.396     --        0    --
    ==========================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area

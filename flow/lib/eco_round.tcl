@@ -82,9 +82,11 @@ proc eco_hold_start {free_nets free_cells start_cells start_nets} {
       lappend held $net
     }
   }
+  # Antenna diodes stay free too: a held diode on a free net stops its
+  # buffering (RSZ-3006)
   foreach inst [$block getInsts] {
     if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]
-        && [dict exists $start_cells [$inst getName]]} {
+        && [dict exists $start_cells [$inst getName]] && [[$inst getMaster] getName] ne $::antenna_cell} {
       $inst setDoNotTouch 1
       lappend held $inst
     }

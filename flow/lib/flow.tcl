@@ -303,3 +303,126 @@ proc flow_report_clock {stage corners} {
   }
   close $channel
 }
+
+#--------------------------------------------------------------
+# SRAM antenna diodes
+#--------------------------------------------------------------
+# The router's antenna check sees neither the wire nor the gates inside
+# an SRAM, whose own wire takes up to 41% of an input's limit, and a
+# macro's driver joins its net only at the pin. So every macro input,
+# and every cell input that a macro output drives, has a diode of its
+# own within reach of the pin. Clock nets are left out before the clock
+# tree is built.
+
+# Pins that need a diode, each as {iterm x y}: the point for the diode,
+# across the nearest macro edge and its halo, or at the cell pin
+proc flow_diode_pins {clocks} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set out   [expr {round(($::macro_halo_um + 2.0) * $dbu)}]
+  set pins  {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+          || (!$clocks && ([$net getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]))} {
+        continue
+      }
+      lassign [flow_pin_centre $iterm] x y
+      if {[$iterm isInputSignal]} {
+        set side [lindex [lsort -integer -index 0 [list \
+          [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $out}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $out}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $out}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $out}]]]] 0]
+        lappend pins [list $iterm [lindex $side 1] [lindex $side 2]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $::antenna_cell} {
+            lappend pins [list $load {*}[flow_pin_centre $load]]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc flow_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pins without a diode of their own within reach. Each diode on a net
+# serves the nearest pin that has none yet.
+proc flow_diode_missing {pins} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::macro_diode_reach_um * [$block getDbUnitsPerMicron])}]
+  set taken [dict create]
+  set missing {}
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    lassign [flow_pin_centre $iterm] x y
+    set best ""
+    set best_distance $reach
+    foreach other [[$iterm getNet] getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] getName] ne $::antenna_cell || [dict exists $taken [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance <= $best_distance} {
+        set best [$inst getName]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      lappend missing $entry
+    } else {
+      dict set taken $best 1
+    }
+  }
+  return $missing
+}
+
+# Adds the missing diodes at their points, for the next legal placement
+proc flow_macro_diodes {clocks} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set added 0
+  set ::flow_diodes_added {}
+  foreach entry [flow_diode_missing [flow_diode_pins $clocks]] {
+    lassign $entry iterm x y
+    while {[$block findInst macro_diode_$::flow_diode_count] ne "NULL"} {
+      incr ::flow_diode_count
+    }
+    set inst [odb::dbInst_create $block $master macro_diode_$::flow_diode_count]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    lappend ::flow_diodes_added [$inst getName]
+    incr added
+  }
+  global_connect
+  puts "diodes: $added added beside macro pins"
+  return $added
+}
+set ::flow_diode_count 0
+
+# Faults for the final checks
+proc flow_check_diodes {} {
+  set missing [flow_diode_missing [flow_diode_pins 1]]
+  foreach entry [lrange $missing 0 19] {
+    set iterm [lindex $entry 0]
+    puts "diode missing: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [llength $missing]
+}

@@ -71,6 +71,7 @@ proc eco_repair_func {} {
   repair_timing -hold -hold_margin $::eco_hold_margin_ns -max_utilization 75
   repair_timing -setup -setup_margin $::eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
   set_case_analysis 0 [get_ports scan_en]
+  flow_macro_diodes 1
   detailed_placement
 }
 
@@ -102,6 +103,7 @@ eco_use_sdc constraints/shift.sdc
 flow_report_timing 5_2_eco_shift_before extracted
 set shift_before [eco_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
+flow_macro_diodes 1
 detailed_placement
 flow_report_timing 5_2_eco_shift extracted
 puts "eco: [eco_count_changed $shift_before] cells added or moved for shift hold"

@@ -165,6 +165,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
 repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
+flow_macro_diodes 1
 detailed_placement
 flow_report_timing 5_3_fix_repair extracted
 puts "eco: [eco_count_changed $before] cells added, resized or moved"
@@ -174,25 +175,32 @@ global_route -end_incremental
 puts "eco: $unrouted nets with new global routes"
 eco_route_all 5_3_fix
 
-# A net that the routing still took over a limit, or clock sinks that
-# it moved out of the window, get one more round.
+# A net that the routing still took over a limit, clock sinks that it
+# moved out of the window, or setup under the floor get one more round.
+# The floor: the routed nets of the SRAM pins' diodes took the BIST
+# write data broadcast from +0.160 ns on the repair's estimate to
+# -0.132 ns, so gates are sized once more on the extracted wires.
+set eco_setup_floor_ns 0.05
 eco_read_corners 5_3_fix
 set late [eco_over_limit_nets]
 set arrivals [dict values [skew_arrivals clk]]
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "eco: clock skew %.3f ns after routing" $spread]
-if {[llength $late] || $spread > $skew_width_ns} {
+set setup [sta::worst_slack -max]
+puts [format "eco: clock skew %.3f ns, setup %.3f ns after routing" $spread $setup]
+if {[llength $late] || $spread > $skew_width_ns || $setup < $eco_setup_floor_ns} {
   remove_fillers
   global_route -start_incremental
   set before [eco_cells]
   set nets_before [eco_nets]
   eco_fix_detours $late 1
-  if {$spread > $skew_width_ns && [skew_trim clk $skew_width_ns $balance_step_ns]} {
+  if {($spread > $skew_width_ns && [skew_trim clk $skew_width_ns $balance_step_ns])
+      || $setup < $eco_setup_floor_ns} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin_ns -max_utilization 75 -sequence sizeup,swap
     repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
     set_case_analysis 0 [get_ports scan_en]
   }
+  flow_macro_diodes 1
   detailed_placement
   set unrouted [eco_unroute_changed $before $nets_before]
   global_route -end_incremental

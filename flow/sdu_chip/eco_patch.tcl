@@ -150,6 +150,36 @@ close $channel
 # later crashed on a removed instance (signal 11 in setDiodeLoc).
 set cells_before [eco_cells]
 set nets_before  [eco_nets]
+
+# The diode beside a macro endpoint follows it to its new net
+set reach [expr {round($macro_diode_reach_um * $dbu)}]
+set endpoint_diodes {}
+set claimed [dict create]
+foreach iterm $endpoint_iterms {
+  if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  lassign [flow_pin_centre $iterm] x y
+  set best NULL
+  set best_distance $reach
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getName] ne $antenna_cell || [dict exists $claimed [$inst getName]]} {
+      continue
+    }
+    lassign [flow_pin_centre $other] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    dict set claimed [$best getName] 1
+    lappend endpoint_diodes $iterm $best
+  }
+}
+
 foreach iterm $endpoint_iterms {
   $iterm disconnect
 }
@@ -237,6 +267,12 @@ foreach entry $eco_cells {
 foreach iterm $endpoint_iterms key [dict values $endpoint_keys] {
   $iterm connect $cone_net($key)
 }
+foreach {iterm inst} $endpoint_diodes {
+  set pin [$inst findITerm A]
+  $pin disconnect
+  $pin connect [$iterm getNet]
+}
+puts "eco: [expr {[llength $endpoint_diodes] / 2}] diodes moved with their macro endpoints to the new nets"
 puts "eco: [llength $new_cells] cells added"
 
 #--------------------------------------------------------------
@@ -308,6 +344,12 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Diodes for macro pins of the new nets, placed with the new cells
+flow_macro_diodes 1
+foreach name $::flow_diodes_added {
+  dict set new_names $name 1
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -365,6 +407,7 @@ set held [eco_hold_start $new_nets $cone_cells $cells_before $nets_before]
 repair_design
 repair_timing -hold -hold_margin 0.05
 eco_release $held
+flow_macro_diodes 1
 set locked [eco_lock_start $cells_before]
 detailed_placement
 eco_unlock $locked

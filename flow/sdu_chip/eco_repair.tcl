@@ -93,6 +93,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
+flow_macro_diodes 1
 set locked [eco_lock_start $start_cells]
 detailed_placement
 eco_unlock $locked

@@ -255,6 +255,7 @@ repair_design -slew_margin 10 -cap_margin 10
 eco_release $held
 eco_keep_places $cells_before $start_cells
 report_worst_slack -max -digits 3
+flow_macro_diodes 1
 set locked [eco_lock_start $start_cells]
 detailed_placement
 eco_unlock $locked

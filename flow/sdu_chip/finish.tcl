@@ -24,6 +24,16 @@ if {![string is integer -strict $antennas]} {
   error "check_antennas gave no count"
 }
 incr faults $antennas
+# A macro pin without a diode of its own on its net is a fault. One whose
+# diode legalization left further than the placement's reach is counted
+# apart: the antenna ratio in the GDS (make check-antenna) judges it.
+set far [llength [flow_diode_missing [flow_diode_pins 1]]]
+set reach $macro_diode_reach_um
+set macro_diode_reach_um 1e6
+set diodes [flow_check_diodes]
+set macro_diode_reach_um $reach
+incr faults $diodes
+puts "finish diodes: $far macro pins with their diode further than $reach um"
 # Port nets join a pad to its bond pad by overlap and have no wire.
 set unrouted 0
 foreach net [$block getNets] {
@@ -34,7 +44,7 @@ foreach net [$block getNets] {
   }
 }
 incr faults $unrouted
-puts "finish checks: $faults faults ($antennas antenna violations, $unrouted unrouted nets)"
+puts "finish checks: $faults faults ($antennas antenna violations, $diodes macro pins without a diode, $unrouted unrouted nets)"
 
 #--------------------------------------------------------------
 # Database, DEF, netlist and parasitics

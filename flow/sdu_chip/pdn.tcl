@@ -47,3 +47,68 @@ add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram_turned -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# TopMetal2 lines wider than 5 um need 5 um of space over a parallel run
+# of more than 50 um (TM2.bR). A pad strap that passes within that of a
+# strap of its own net is joined to it by metal over the run; a pair of
+# different nets that close is a fault.
+proc pdn_join_tm2 {rule_space rule_width rule_run} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set space [expr {round($rule_space * $dbu)}]
+  set width [expr {round($rule_width * $dbu)}]
+  set run   [expr {round($rule_run * $dbu)}]
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          lappend boxes [list $net $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set joined 0
+  set faults 0
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] net_a swire_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $boxes $j] net_b swire_b bx0 by0 bx1 by1
+      if {max($ax1 - $ax0, $ay1 - $ay0) <= $width && max($bx1 - $bx0, $by1 - $by0) <= $width} {
+        continue
+      }
+      # Gap across y with a run along x, then across x with a run along y
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+      if {$gap_y > 0 && $gap_y < $space && $run_x > $run
+          && (min($ay1 - $ay0, $ax1 - $ax0) > $width || min($by1 - $by0, $bx1 - $bx0) > $width)} {
+        set fill [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+      } elseif {$gap_x > 0 && $gap_x < $space && $run_y > $run
+          && (min($ay1 - $ay0, $ax1 - $ax0) > $width || min($by1 - $by0, $bx1 - $bx0) > $width)} {
+        set fill [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+      } else {
+        continue
+      }
+      if {$net_a ne $net_b} {
+        puts "pdn: [$net_a getName] and [$net_b getName] closer than $rule_space um on TopMetal2 at\
+          [expr {$ax0 / double($dbu)}] [expr {$ay0 / double($dbu)}]"
+        incr faults
+        continue
+      }
+      lassign $fill x0 y0 x1 y1
+      odb::dbSBox_create $swire_a [[ord::get_db_tech] findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
+      incr joined
+    }
+  }
+  puts "pdn: $joined TopMetal2 gaps under $rule_space um joined, $faults between nets"
+  return $faults
+}
+if {[pdn_join_tm2 $pdn_tm2_wide_space $pdn_tm2_wide_width $pdn_tm2_wide_run]} {
+  error "TopMetal2 straps of different nets closer than $pdn_tm2_wide_space um"
+}

@@ -40,12 +40,14 @@ if {$place_stop eq "global"} {
 # is lifted while repairing and set again for the report.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+flow_macro_diodes 0
 detailed_placement
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_utilization 70 \
   -sequence unbuffer,sizeup,swap,buffer,clone
+flow_macro_diodes 0
 detailed_placement
 optimize_mirroring
 set_case_analysis 0 [get_ports scan_en]

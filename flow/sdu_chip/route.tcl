@@ -40,6 +40,7 @@ repair_timing -setup -setup_margin $grt_setup_margin_ns -repair_tns 100 -max_uti
 repair_timing -hold -hold_margin $hold_margin_ns -max_utilization 75
 repair_timing -setup -setup_margin $grt_setup_margin_ns -max_utilization 75 -sequence sizeup,swap,buffer
 set_case_analysis 0 [get_ports scan_en]
+flow_macro_diodes 1
 detailed_placement
 global_route -end_incremental
 

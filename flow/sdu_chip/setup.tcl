@@ -111,7 +111,7 @@ set mtx_strip_west_um 260.0
 # Power grid
 #--------------------------------------------------------------
 set pdn_ring_width    10.0
-set pdn_ring_spacing  3.0
+set pdn_ring_spacing  5.0
 set pdn_ring_offset   3.0
 set pdn_tm1_width     4.0
 set pdn_tm1_pitch     75.6
@@ -121,6 +121,10 @@ set pdn_m5_width      4.0
 set pdn_m5_pitch      30.0
 set pdn_turned_width  4.0
 set pdn_turned_pitch  25.2
+# TopMetal2 space beside a line over 5 um wide, run over 50 um (TM2.bR)
+set pdn_tm2_wide_space 5.0
+set pdn_tm2_wide_width 5.0
+set pdn_tm2_wide_run   50.0
 
 #--------------------------------------------------------------
 # Placement
@@ -182,6 +186,9 @@ set antenna_cell      sg13g2_antennanp
 set antenna_rounds    5
 set antenna_margin    30
 set antenna_route_rounds 2
+# A diode of its own within this of each macro input, and of each cell
+# input that a macro output drives (centre to centre, Manhattan)
+set macro_diode_reach_um 40.0
 
 # Plain fill cells only. The kit's decap cells break M1.b beside some
 # cells, so none are placed.
