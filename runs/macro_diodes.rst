@@ -103,10 +103,18 @@ stage figures of the final pass are listed below.
 
 ``check_gds.py tm2`` on the ECO's final GDS read 0 markers (243
 TopMetal2 polygons; one pair under 5 um over 50 um, neither over 5 um
-wide). The strict antenna deck on that GDS was started at the end of the
-run and had not finished when this record was written, so the antenna
-ratios of the new layout are not measured. No sign-off ran on the new
+wide). The strict antenna deck (``check_gds.py antenna``, 12 threads, about
+23 minutes) on that GDS read 16 markers: four gate shapes, each from
+Ant.b_Metal4 up to Ant.b_TopMetal2, the first at (2108.11, 1457.75) um.
+Their nets and ratios were not read, so whether they lie under the 220
+that may stand is not known. No sign-off ran on the new
 databases. Release 1.1 from this flow misses setup by 0.531 ns at the
 slow corner on a changed endpoint, and release 1.0 keeps +0.044 ns
 against +0.139 ns before, so the diodes cost setup that the ECO's
 repair round did not recover.
+
+The frozen check's except list in signoff/sdu_chip_eco.toml names the
+removed repair buffers of the release build by name. In this build the
+ECO removes 1,736 cells, 14 of which (top-level hold, wire and
+load_slew buffers such as hold15152 and wire14850) match no entry, so a
+frozen check of this layout would fail until the list names them.
