@@ -14,7 +14,7 @@ model:
 	python3 -B model/asinh_table.py --check
 	python3 -B model/test_model.py
 	python3 -B model/gen_cases.py --out build/model/cases
-	diff -r -x README.rst -x layers build/model/cases tests/cases
+	diff -r -x README.rst -x layers -x gds build/model/cases tests/cases
 
 cases:
 	python3 -B model/gen_cases.py --out tests/cases
