@@ -232,7 +232,7 @@ check-final: $(FINAL_DB)
 
 # Antenna ratios with a diode counted only from the layer that joins it,
 # and TM2.bR, on the final GDS (scripts/check_gds.py). check-gds-cases
-# runs both on the cases of tests/cases/gds, two of which must fail.
+# runs both on the cases of tests/cases/gds, three of which must fail.
 PYTHON_EXE  ?= python3
 FINAL_GDS   ?= $(FINAL_DB:.odb=.gds)
 GDS_CHECKS  ?= $(dir $(FINAL_DB))checks
@@ -251,6 +251,8 @@ check-gds-cases: tests/cases/gds/make_gds.py scripts/check_gds.py
 	$(PYTHON_EXE) -B scripts/check_gds.py tm2 $(GDS_CASES)/tm2_apart.gds $(GDS_CASES)/tm2_apart
 	! $(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_long.gds $(GDS_CASES)/antenna_long
 	$(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_diode.gds $(GDS_CASES)/antenna_diode
-	@echo "check-gds-cases: both bad layouts fail and both good ones pass"
+	$(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_210.gds $(GDS_CASES)/antenna_210
+	! $(PYTHON_EXE) -B scripts/check_gds.py antenna $(GDS_CASES)/antenna_230.gds $(GDS_CASES)/antenna_230
+	@echo "check-gds-cases: the three bad layouts fail and the three good ones pass"
 
 own-checks: scan-shift reset-x check-clock check-current check-layers check-final check-antenna check-tm2

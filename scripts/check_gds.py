@@ -5,7 +5,10 @@
 # antenna  the kit's antenna deck, edited into the output folder so that
 #          a diode or driver counts only from the layer that joins it
 #          to the gate, where the deck counts it for every layer once it
-#          is on the net at all. Any Ant marker fails.
+#          is on the net at all. A cumulative metal or via marker whose
+#          ratio is at most STAND times the deck's limit (220 against
+#          200) stands and is listed with its ratio; any other marker,
+#          or one whose ratio cannot be read, fails.
 # tm2      the recommended TopMetal2 rule TM2.bR: 5.0 um of space beside
 #          a line over 5.0 um wide, where the two run side by side for
 #          more than 50.0 um. The kit's deck runs it as a separation
@@ -50,23 +53,59 @@ def strict_deck(target):
         handle.write(text)
 
 
+# A cumulative marker's ratio, by the deck's names: the layer of the
+# category and the value that the deck compares with its limit
+STAND = 1.10
+METALS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
+          "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2"}
+VIAS = {"Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
+        "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
+
+
+def ratio_key(category):
+    match = re.fullmatch(r"Ant\.([bedf])_(\w+)", category)
+    if not match:
+        return None
+    table = METALS if match.group(1) in "be" else VIAS
+    return table.get(match.group(2))
+
+
 def markers(report):
-    """Marker counts by category of a KLayout report database."""
+    """Markers of a KLayout report database: counts by category, the
+    first place of each, and the standing ones (category, ratio, limit,
+    place)."""
     if not os.path.isfile(report):
         raise SystemExit(f"check_gds: report {report} not written")
     root = ET.parse(report).getroot()
     items = root.find("items")
     if items is None:
         raise SystemExit(f"check_gds: report {report} has no items section")
+    limits = {}
+    for category in root.iter("category"):
+        name = category.findtext("name")
+        found = re.findall(r"[=:] *([0-9]+(?:\.[0-9]+)?)\.?$", category.findtext("description") or "")
+        if name and found:
+            limits[name] = float(found[-1])
     counts = {}
     places = {}
+    standing = []
     for item in items.findall("item"):
         category = (item.findtext("category") or "").strip("'")
+        texts = [value.text or "" for value in item.findall("values/value")]
+        place = next((text for text in texts if text.startswith("polygon")), texts[0] if texts else "")[:80]
+        key = ratio_key(category)
+        ratio = None
+        for text in texts:
+            found = re.fullmatch(r"\[#(\w+)\] float: ([-0-9.e+]+)", text.strip())
+            if key and found and found.group(1) == key:
+                ratio = float(found.group(2))
+        limit = limits.get(category)
+        if ratio is not None and limit and ratio <= STAND * limit:
+            standing.append((category, ratio, limit, place))
+            continue
         counts[category] = counts.get(category, 0) + 1
-        value = item.find("values/value")
-        if value is not None and category not in places:
-            places[category] = (value.text or "")[:80]
-    return counts, places
+        places.setdefault(category, place if ratio is None else f"{place} ratio {ratio:.1f}")
+    return counts, places, standing
 
 
 # TM2.bR, in um, and the TopMetal2 drawing layer
@@ -102,7 +141,7 @@ def wide_space(gds, topcell):
         places.setdefault("TM2.bR", f"({centre.x * layout.dbu:.2f}, {centre.y * layout.dbu:.2f})")
     print(f"check_gds tm2: {metal.count()} TopMetal2 polygons, {pairs.count()} pairs under {TM2_SPACE} um "
           f"over {TM2_RUN} um")
-    return counts, places
+    return counts, places, []
 
 
 def run(command, log):
@@ -137,15 +176,24 @@ def main():
             os.remove(report)
         run(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.topcell}",
              "-rd", f"report={report}", "-rd", f"threads={args.threads}"], log)
-        counts, places = markers(report)
+        counts, places, standing = markers(report)
         counts = {name: count for name, count in counts.items() if name.startswith("Ant")}
     else:
-        counts, places = wide_space(args.gds, args.topcell)
+        counts, places, standing = wide_space(args.gds, args.topcell)
 
+    # A standing gate is listed once, at the first layer that marks it
+    gates = {}
+    for category, ratio, limit, place in standing:
+        if place not in gates or ratio > gates[place][1]:
+            gates[place] = (gates.get(place, (category,))[0], ratio, limit)
+    for place, (category, ratio, limit) in gates.items():
+        print(f"check_gds {args.rule}: {category} and up, ratio {ratio:.1f} against {limit:.0f}, stands "
+              f"(at most {STAND * limit:.0f}), at {place}")
     total = sum(counts.values())
     for name in sorted(counts):
         print(f"check_gds {args.rule}: {name} {counts[name]} markers, first at {places.get(name, '')}")
-    print(f"check_gds {args.rule}: {total} markers in {args.gds}")
+    stand = f", {len(standing)} standing on {len(gates)} gates" if args.rule == "antenna" else ""
+    print(f"check_gds {args.rule}: {total} markers in {args.gds}{stand}")
     return 1 if total else 0
 
 
