@@ -57,12 +57,13 @@ ECO_START     := $(BUILD)/6_final.odb
 ECO_ENDPOINTS := 'u_core.u_hbank*.read_data[*]$$_DFF_P_:D' 'u_core.u_hist*.u_macro:B_DIN'
 ECO_LIB       := $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_round.tcl $(SDC_FILES)
 
-.PHONY: eco-cones eco-patch eco-route eco-repair eco-finish eco-gds
+.PHONY: eco-cones eco-patch eco-route eco-repair eco-close eco-finish eco-gds
 
 eco-cones:  $(ECO_BUILD)/eco_cones.tcl
 eco-patch:  $(ECO_BUILD)/7_1_patch.odb
 eco-route:  $(ECO_BUILD)/7_2_route.odb
 eco-repair: $(ECO_BUILD)/7_4_route.odb
+eco-close:  $(ECO_BUILD)/7_6_route.odb
 eco-finish: $(ECO_BUILD)/6_final.odb
 eco-gds:    $(ECO_BUILD)/6_final.gds
 
@@ -122,12 +123,18 @@ $(eval $(call eco_stage,7_3_repair,$(ECO_BUILD)/7_2_route.odb $(ECO_REPAIR_SCRIP
   $(ECO_ENV) ECO_FROM=7_2_route ECO_STAGE=7_3_repair $(OPENROAD) $(ECO_REPAIR_SCRIPT),eco|timing:|hold))
 $(eval $(call eco_stage,7_4_route,$(ECO_BUILD)/7_3_repair.odb $(ECO_ROUTE_IN),\
   $(ECO_ENV) ECO_FROM=7_3_repair ECO_STAGE=7_4_route $(OPENROAD) $(ECO_ROUTE_SCRIPT),eco|route:))
+# Last fixes on the extracted wires of the routed repair, then the
+# changed nets routed again
+$(eval $(call eco_stage,7_5_close,$(ECO_BUILD)/7_4_route.odb $(FLOW)/eco_close.tcl $(FLOW)/eco_extract.tcl $(ECO_LIB),\
+  $(ECO_ENV) ECO_FROM=7_4_route ECO_STAGE=7_5_close $(OPENROAD) $(FLOW)/eco_close.tcl,eco|timing:|hold))
+$(eval $(call eco_stage,7_6_route,$(ECO_BUILD)/7_5_close.odb $(ECO_ROUTE_IN),\
+  $(ECO_ENV) ECO_FROM=7_5_close ECO_STAGE=7_6_route $(OPENROAD) $(ECO_ROUTE_SCRIPT),eco|route:))
 
 # Checks, views, GDS, seal ring and fill of the patched chip, as for 1.0
-ECO_FINISH_IN := $(ECO_BUILD)/7_4_route.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
+ECO_FINISH_IN := $(ECO_BUILD)/7_6_route.odb $(FLOW_LIB) $(FLOW)/finish.tcl flow/lib/eco.tcl $(SDC_FILES)
 ECO_GDS_IN    := $(ECO_BUILD)/6_final.odb $(FLOW_LIB) $(FLOW)/gds.tcl flow/lib/stream.py flow/lib/metal_fill.py
 
-$(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/7_4_route.odb FORCE
+$(ECO_STAMPS)/finish.hash: $(ECO_BUILD)/7_6_route.odb FORCE
 	@mkdir -p $(ECO_STAMPS)
 	$(call stamp,$(ECO_FINISH_IN),$(SDC) $(shell openroad -version))
 
@@ -138,7 +145,7 @@ $(ECO_STAMPS)/gds.hash: $(ECO_BUILD)/6_final.odb FORCE
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/finish.hash
 	@echo "eco 6_final: $(OPENROAD) $(FLOW)/finish.tcl"
 	@start=$$(date +%s); \
-	if ! env BUILD_DIR=$(ECO_BUILD) FINISH_FROM=7_4_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1; then \
+	if ! env BUILD_DIR=$(ECO_BUILD) FINISH_FROM=7_6_route $(OPENROAD) $(FLOW)/finish.tcl > $(ECO_LOGS)/6_final.log 2>&1; then \
 	  tail -25 $(ECO_LOGS)/6_final.log; exit 1; fi; \
 	echo "eco 6_final $$(( $$(date +%s) - start )) s" | tee $(ECO_LOGS)/6_final.time
 	@grep -E "^(finish checks|timing:|hold|clock)" $(ECO_LOGS)/6_final.log

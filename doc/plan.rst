@@ -555,6 +555,16 @@ as a fault and reports those whose diode lies further than 40 um; the
 antenna ratios themselves are measured on the GDS (``make
 check-antenna``).
 
+A diode that legalization pushed beyond 40 um stays on its net when the
+next stage adds another, so diodes gather on the nets of crowded SRAM
+edges. In run eco_close the 1.0 database held 3,717 diodes (2,626 from
+placement, 1,091 from later stages), 238 pins still had their nearest
+diode beyond 40 um, and the net of hist1's B_MEN and B_WEN carried ten
+diodes over 150 um behind a buf_1. That wire takes the SRAM input slews
+over the macro's 0.595 ns at the slow corner (section 4 of the README
+lists the pins). The flow does not yet remove a far diode, nor repair
+slew after the last diodes are added.
+
 The signoff command judges timing, IR drop, DRC, LVS and the figures of the
 workload run. The project's scripts check clock insertion delay and skew,
 current density, scan shift, the floorplan, and the absence of unknown
@@ -636,7 +646,7 @@ netlist and on the 1.0 final database.
 12.3 Stage and targets
 ----------------------
 
-The ECO runs as four stages, each saving its database in
+The ECO runs as six stages, each saving its database in
 build/sdu_chip_eco. The table below names them.
 
 .. table:: Stages of the ECO
@@ -655,6 +665,10 @@ build/sdu_chip_eco. The table below names them.
                .tcl                              extracted parasitics with sign-off's corner
                                                  scaling, global routes of the changed nets
    7_4_route   as 7_2_route                      the nets of that repair routed
+   7_5_close   flow/sdu_chip/eco_close.tcl       added diodes exchanged for unconnected start
+                                                 diodes, setup sizing of added gates and hold
+                                                 repair on the extracted routed wires
+   7_6_route   as 7_2_route                      the nets of those fixes routed
    ==========  ================================  ================================================
 
 Both repairs change only the new cells and the cones' nets, their inputs
@@ -673,7 +687,22 @@ second routing then took to -0.143 ns (runs/eco_held_clock.rst).
 Before hold repair it gives every free size-1 driver of the histogram
 macros' write data size 2: a macro data pin reads 1.33 times its
 driver's slew, and one failed at 0.652 ns against 0.595 ns behind a
-nor3_1 in run eco_held_sized (runs/eco_held_sized.rst).
+nor3_1 in run eco_held_sized (runs/eco_held_sized.rst). Its setup
+sizing reads the extracted wires alone, before placement estimates are
+loaded for the hold repair, since a resized gate's nets would otherwise
+take estimates (runs/eco_close.rst).
+
+The closing stage 7_5_close works on the extracted wires of the routed
+repair, where the repair round's routing has moved what it sized. It
+first lets each antenna diode that the ECO added give way to an
+unconnected diode of the removed cones within the 40 um reach, where
+every pin of the net keeps a diode of its own, so that fewer cells are
+added. It then sizes up added gates on paths under 0.3 ns of setup,
+with every start cell held, and repairs hold to 0.05 ns on the nets of
+register paths under 0.15 ns of hold, keeping 0.2 ns of setup; a start
+cell on such a path gives its pins to the hold buffers and keeps its
+size. Only the nets that these fixes change are routed again in
+7_6_route.
 
 A routing stage first routes the nets without wires with every other
 routed net held as special wiring, but for nets with Metal1 or Metal2

@@ -244,9 +244,15 @@ puts "eco: [dict size $path_nets] nets and [dict size $path_cells] gates of path
 set eco_hold_setup_ns 0.3
 remove_fillers
 global_route -start_incremental
+set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
+# Setup sizing runs on the extracted wires alone, before any estimate:
+# with placement estimates loaded, a resized gate's nets took estimates
+# and the repair read +0.227 ns where the routed result was -0.531 ns
+# (hbank1 read_data[19], runs/macro_diodes.rst).
+repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup
+report_worst_slack -max -digits 3
 estimate_parasitics -placement
 eco_read_spefs $build_dir/$start
-set held [eco_hold_start $free_nets $free_cells $start_cells $start_nets]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin_ns -sequence sizeup
 eco_size_sram_drivers
