@@ -72,9 +72,14 @@ Area is the standard-cell area, buffers and ties included.
    signoff_release_1_1         sign-off   0.199     0.000      0.075      0         0    1,185,302
    rst_bound, 1.0              sign-off   0.139     0.000      0.079      --        --   --
    rst_bound                   sign-off   0.199     0.000      0.075      --        --   1,185,302
-   macro_diodes, 5_3_fix       eco        -0.132    -0.929     -2.399     --        0    --
-   macro_diodes, 1.0 final     eco        0.044     0.000      -2.427     --        0    --
-   macro_diodes, 1.1 final     eco        -0.531    -2.269     -2.396     --        0    --
+   macro_diodes, 5_3_fix       eco        -0.132    -0.929     0.069      --        0    --
+   macro_diodes, 1.0 final     eco        0.044     0.000      0.081      --        0    --
+   macro_diodes, 1.1 final     eco        -0.531    -2.269     0.024      --        0    --
+   eco_close, 1.0              sign-off   0.044     0.000      0.081      0         0    1,208,287
+   eco_close, pass 1 fin       eco        -0.226    -0.464     -0.023     --        0    --
+   eco_close, pass 2 fin       eco        -0.153    -0.367     -0.015     --        0    --
+   eco_close, pass 3 fin       eco        0.071     0.000      0.042      --        0    --
+   eco_close                   sign-off   0.071     0.000      0.042      0         0    1,208,454
    ==========================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -206,3 +211,10 @@ checks of release 1.1 with its cell area. The DRC deck was not run.
 Run routing_retry (runs/routing_retry.rst) ran the routing check alone
 under signoff 1.6d on the 1.0 final database, for the pending top_layer
 item; it is a sign-off run and has no row above.
+
+The hold column of the macro_diodes and eco_close rows is the flow's
+register hold at the fast corner, as in the rows above them. The
+eco_close rows (runs/eco_close.rst) are sign-off of the 1.0 database of
+run macro_diodes, the ECO's final database of each of the run's three
+passes in the flow's extraction, and the ECO's sign-off of the last
+pass with its cell area.
