@@ -358,64 +358,465 @@ proc flow_pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Pins without a diode of their own within reach. Each diode on a net
-# serves the nearest pin that has none yet.
-proc flow_diode_missing {pins} {
+# Pins matched to diodes: each diode on a net serves at most one pin
+# within reach, and the match is the largest (augmenting paths per net).
+# Returns {missing served}: the pin entries left without a diode, and a
+# dict of the diodes that serve a pin.
+proc flow_diode_match {pins} {
   set block [ord::get_db_block]
   set reach [expr {round($::macro_diode_reach_um * [$block getDbUnitsPerMicron])}]
-  set taken [dict create]
-  set missing {}
+  set by_net [dict create]
   foreach entry $pins {
-    set iterm [lindex $entry 0]
-    lassign [flow_pin_centre $iterm] x y
-    set best ""
-    set best_distance $reach
-    foreach other [[$iterm getNet] getITerms] {
+    dict lappend by_net [[lindex $entry 0] getNet] $entry
+  }
+  set missing {}
+  set served [dict create]
+  dict for {net entries} $by_net {
+    set diodes {}
+    foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {[[$inst getMaster] getName] ne $::antenna_cell || [dict exists $taken [$inst getName]]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      if {$distance <= $best_distance} {
-        set best [$inst getName]
-        set best_distance $distance
+      if {[[$inst getMaster] getName] eq $::antenna_cell} {
+        lappend diodes [list [$inst getName] {*}[flow_pin_centre $other]]
       }
     }
-    if {$best eq ""} {
-      lappend missing $entry
-    } else {
-      dict set taken $best 1
+    # Candidates of each pin, nearest first; pins with fewest go first
+    set order {}
+    set ::flow_match_cand [dict create]
+    foreach entry $entries {
+      lassign [flow_pin_centre [lindex $entry 0]] x y
+      set near {}
+      foreach diode $diodes {
+        lassign $diode name dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance <= $reach} {
+          lappend near [list $distance $name]
+        }
+      }
+      dict set ::flow_match_cand $entry [lmap item [lsort -integer -index 0 $near] {lindex $item 1}]
+      lappend order [list [llength $near] $entry]
+    }
+    set ::flow_match_owner [dict create]
+    foreach item [lsort -integer -index 0 $order] {
+      set entry [lindex $item 1]
+      set ::flow_match_seen [dict create]
+      if {![flow_match_augment $entry]} {
+        lappend missing $entry
+      }
+    }
+    dict for {name entry} $::flow_match_owner {
+      dict set served $name [lindex $entry 0]
     }
   }
-  return $missing
+  return [list $missing $served]
 }
 
-# Adds the missing diodes at their points, for the next legal placement
+proc flow_match_augment {entry} {
+  foreach name [dict get $::flow_match_cand $entry] {
+    if {[dict exists $::flow_match_seen $name]} {
+      continue
+    }
+    dict set ::flow_match_seen $name 1
+    if {![dict exists $::flow_match_owner $name]
+        || [flow_match_augment [dict get $::flow_match_owner $name]]} {
+      dict set ::flow_match_owner $name $entry
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pins without a diode of their own within reach
+proc flow_diode_missing {pins} {
+  return [lindex [flow_diode_match $pins] 0]
+}
+
+# Diodes of this flow (macro_diode_*) on a net that serve no pin: beyond
+# the reach of every pin of their net, or a second diode of one pin.
+# Diodes named in the dict keep are left out.
+proc flow_idle_diodes {clocks {keep {}}} {
+  lassign [flow_diode_match [flow_diode_pins $clocks]] missing served
+  set idle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match macro_diode_* $name] && [[$inst getMaster] getName] eq $::antenna_cell
+        && [[$inst findITerm A] getNet] ne "NULL" && ![dict exists $served $name]
+        && ![dict exists $keep $name]} {
+      lappend idle $inst
+    }
+  }
+  return [list $missing $served $idle]
+}
+
+# A pin without a diode takes the nearest one within its reach that
+# serves no pin: unconnected, or of this flow and idle. It changes nets
+# and stays in place. Returns the pins still without one.
+proc flow_diode_reconnect {missing served} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::macro_diode_reach_um * [$block getDbUnitsPerMicron])}]
+  set pool {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::antenna_cell || [dict exists $served [$inst getName]]
+        || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [string match macro_diode_* [$inst getName]]} {
+      lappend pool [list $inst {*}[flow_pin_centre [$inst findITerm A]]]
+    }
+  }
+  # Nearest pairs first
+  set pairs {}
+  set index 0
+  foreach entry $missing {
+    lassign [flow_pin_centre [lindex $entry 0]] x y
+    set slot 0
+    foreach item $pool {
+      lassign $item inst dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $reach} {
+        lappend pairs [list $distance $index $slot]
+      }
+      incr slot
+    }
+    incr index
+  }
+  set done [dict create]
+  set used [dict create]
+  set count 0
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index slot
+    if {[dict exists $done $index] || [dict exists $used $slot]} {
+      continue
+    }
+    set iterm [[lindex $pool $slot 0] findITerm A]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [[lindex $missing $index 0] getNet]
+    dict set done $index 1
+    dict set used $slot 1
+    incr count
+  }
+  set left {}
+  set index 0
+  foreach entry $missing {
+    if {![dict exists $done $index]} {
+      lappend left $entry
+    }
+    incr index
+  }
+  if {$count} {
+    puts "diodes: $count reconnected in place to pins without one"
+  }
+  return $left
+}
+
+# A diode for the net: an idle one of the net from the dict of lists in
+# the variable spare, or a new one. Returns {inst taken}.
+proc flow_diode_take {spare_var net} {
+  upvar $spare_var spare
+  if {[dict exists $spare $net] && [llength [dict get $spare $net]]} {
+    set inst [lindex [dict get $spare $net] 0]
+    dict set spare $net [lrange [dict get $spare $net] 1 end]
+    return [list $inst 1]
+  }
+  set block [ord::get_db_block]
+  while {[$block findInst macro_diode_$::flow_diode_count] ne "NULL"} {
+    incr ::flow_diode_count
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::antenna_cell] macro_diode_$::flow_diode_count]
+  [$inst findITerm A] connect $net
+  lappend ::flow_diodes_added [$inst getName]
+  return [list $inst 0]
+}
+
+# Adds the missing diodes at their points, for the next legal placement.
+# An idle diode of the same net is moved there before a new one is made.
 proc flow_macro_diodes {clocks} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_cell]
   set width  [$master getWidth]
   set height [$master getHeight]
   set added 0
+  set moved 0
   set ::flow_diodes_added {}
-  foreach entry [flow_diode_missing [flow_diode_pins $clocks]] {
+  lassign [flow_diode_match [flow_diode_pins $clocks]] missing served
+  if {[llength $missing]} {
+    flow_diode_reconnect $missing $served
+  }
+  lassign [flow_idle_diodes $clocks $::flow_diode_keep] missing served idle
+  set spare [dict create]
+  foreach inst $idle {
+    dict lappend spare [[$inst findITerm A] getNet] $inst
+  }
+  foreach entry $missing {
     lassign $entry iterm x y
-    while {[$block findInst macro_diode_$::flow_diode_count] ne "NULL"} {
-      incr ::flow_diode_count
+    lassign [flow_diode_take spare [$iterm getNet]] inst taken
+    incr [expr {$taken ? "moved" : "added"}]
+    if {$taken} {
+      lappend ::flow_diodes_added [$inst getName]
     }
-    set inst [odb::dbInst_create $block $master macro_diode_$::flow_diode_count]
-    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [$iterm getNet]
-    lappend ::flow_diodes_added [$inst getName]
-    incr added
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
   }
   global_connect
-  puts "diodes: $added added beside macro pins"
+  puts "diodes: $added added and $moved moved beside macro pins"
   return $added
 }
 set ::flow_diode_count 0
+set ::flow_diode_keep  [dict create]
+
+# Free sites of the rows, as occupied spans per row, for diodes placed
+# straight onto a legal site. The cells in the dict skip are left out.
+proc flow_site_map {{skip {}}} {
+  set block [ord::get_db_block]
+  set ::flow_rows [dict create]
+  set ::flow_used [dict create]
+  set ::flow_sorted [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::flow_rows [$box yMin] \
+      [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] [$box yMax]]
+  }
+  set ::flow_row_ys [lsort -integer [dict keys $::flow_rows]]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]
+        || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    flow_site_take [$inst getBBox] [$inst getName]
+  }
+}
+
+proc flow_site_take {box {name ""}} {
+  flow_site_span [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name
+}
+
+proc flow_site_span {x0 y0 x1 y1 {name ""}} {
+  foreach y $::flow_row_ys {
+    if {$y >= $y1} {
+      break
+    }
+    if {[lindex [dict get $::flow_rows $y] 0 4] > $y0} {
+      dict lappend ::flow_used $y [list $x0 $x1 $name]
+      dict unset ::flow_sorted $y
+    }
+  }
+}
+
+# The legal site nearest the point (x, y) for a cell of the width, whose
+# centre lies within the reach of the point; {} when there is none.
+# Returns {x y orient distance}.
+proc flow_site_near {x y width reach} {
+  set best {}
+  set best_distance [expr {$reach + 1}]
+  foreach row_y $::flow_row_ys {
+    set segments [dict get $::flow_rows $row_y]
+    set top [lindex $segments 0 4]
+    set dy [expr {abs(($row_y + $top) / 2 - $y)}]
+    if {$dy > $reach} {
+      continue
+    }
+    if {![dict exists $::flow_sorted $row_y]} {
+      set used [expr {[dict exists $::flow_used $row_y] ? [dict get $::flow_used $row_y] : {}}]
+      dict set ::flow_sorted $row_y [lsort -integer -index 0 $used]
+    }
+    set spans [dict get $::flow_sorted $row_y]
+    set room [expr {$reach - $dy}]
+    set low  [expr {$x - $room - $width / 2}]
+    set high [expr {$x + $room + $width / 2}]
+    foreach segment $segments {
+      lassign $segment seg_low seg_high site orient
+      # Gaps between the occupied spans, clipped to the segment and window
+      set gap_low $seg_low
+      foreach span [concat $spans [list [list $seg_high $seg_high]]] {
+        lassign $span span_low span_high
+        set g0 [expr {max($gap_low, $low, $seg_low)}]
+        set g1 [expr {min($span_low, $high, $seg_high)}]
+        if {$g1 - $g0 >= $width} {
+          # Site-aligned position nearest the point within the gap
+          set want [expr {$x - $width / 2}]
+          set want [expr {min(max($want, $g0), $g1 - $width)}]
+          set at [expr {$seg_low + (($want - $seg_low) / $site) * $site}]
+          if {$at < $g0} {
+            incr at $site
+          }
+          if {$at + $width <= $g1} {
+            set distance [expr {abs($at + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best [list $at $row_y $orient $distance]
+              set best_distance $distance
+            }
+          }
+        }
+        set gap_low [expr {max($gap_low, $span_high)}]
+        if {$gap_low >= $high} {
+          break
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# With no free site within reach, the nearest single-row cell as wide as
+# the diode that is placed, outside the dict keep and off the clock nets,
+# and that finds a free site within 30 um of itself, moves there and
+# gives up its site (up to 40 cells are tried). Returns {x y orient} of
+# the site for the diode, or {}.
+proc flow_site_make_room {x y width reach keep} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach row_y $::flow_row_ys {
+    set top [lindex [dict get $::flow_rows $row_y] 0 4]
+    set dy [expr {abs(($row_y + $top) / 2 - $y)}]
+    if {$dy > $reach || ![dict exists $::flow_used $row_y]} {
+      continue
+    }
+    foreach span [dict get $::flow_used $row_y] {
+      lassign $span low high name
+      if {$name eq "" || [string match diode:* $name] || $high - $low < $width
+          || [dict exists $keep $name]} {
+        continue
+      }
+      set distance [expr {abs($low + $width / 2 - $x) + $dy}]
+      if {$distance <= $reach} {
+        lappend candidates [list $distance $name $low $row_y]
+      }
+    }
+  }
+  set tries 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance name low row_y
+    set inst [$block findInst $name]
+    set top [lindex [dict get $::flow_rows $row_y] 0 4]
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getName] eq $::antenna_cell
+        || [[$inst getMaster] getHeight] != $top - $row_y} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    if {[incr tries] > 40} {
+      break
+    }
+    # The cell's span leaves the map and the diode's site is taken while
+    # the cell looks for its own; both are undone when it finds none
+    dict set ::flow_used $row_y [lsearch -all -inline -not -index 2 -exact [dict get $::flow_used $row_y] $name]
+    dict unset ::flow_sorted $row_y
+    flow_site_span $low $row_y [expr {$low + $width}] $top "diode:$name"
+    set box [$inst getBBox]
+    set site [flow_site_near [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [expr {[$box xMax] - [$box xMin]}] [expr {round(30.0 * [$block getDbUnitsPerMicron])}]]
+    if {$site eq ""} {
+      dict set ::flow_used $row_y [lsearch -all -inline -not -index 2 -exact [dict get $::flow_used $row_y] "diode:$name"]
+      dict unset ::flow_sorted $row_y
+      flow_site_take $box $name
+      continue
+    }
+    lassign $site cx cy corient
+    $inst setOrient $corient
+    $inst setLocation $cx $cy
+    flow_site_take [$inst getBBox] $name
+    return [list $low $row_y [lindex [dict get $::flow_rows $row_y] 0 3]]
+  }
+  return {}
+}
+
+# After legal placement: a pin whose diode legalization left out of reach
+# takes an idle diode of its net, or a new one, on the free site nearest
+# its point within reach of the pin. Idle diodes left over are removed,
+# or unconnected where the dict ::flow_diode_keep names them. Every
+# diode that serves a pin is then held in place (FIRM).
+proc flow_settle_diodes {clocks} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set reach  [expr {round($::macro_diode_reach_um * $dbu)}]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set width  [$master getWidth]
+  # The search measures to the cell's centre, the match to its pin's
+  set reach  [expr {$reach - ($width + [$master getHeight]) / 2}]
+  lassign [flow_diode_match [flow_diode_pins $clocks]] missing served
+  if {[llength $missing]} {
+    flow_diode_reconnect $missing $served
+  }
+  lassign [flow_idle_diodes $clocks $::flow_diode_keep] missing served idle
+  set spare [dict create]
+  set leaving [dict create]
+  foreach inst $idle {
+    dict lappend spare [[$inst findITerm A] getNet] $inst
+    dict set leaving [$inst getName] 1
+  }
+  # The idle diodes are moved or removed, so their sites count as free
+  flow_site_map $leaving
+  set moved 0
+  set added 0
+  set shifted 0
+  set unplaced 0
+  foreach entry $missing {
+    lassign $entry iterm x y
+    lassign [flow_pin_centre $iterm] px py
+    # The point across the macro edge first, then the pin itself
+    set site [flow_site_near $x $y $width [expr {$reach - abs($x - $px) - abs($y - $py)}]]
+    if {$site eq ""} {
+      set site [flow_site_near $px $py $width $reach]
+    }
+    if {$site eq ""} {
+      set site [flow_site_make_room $px $py $width $reach $::flow_diode_keep]
+      if {$site ne ""} {
+        incr shifted
+      }
+    }
+    if {$site eq ""} {
+      puts "diode: no free site within reach of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr unplaced
+      continue
+    }
+    lassign $site sx sy orient
+    lassign [flow_diode_take spare [$iterm getNet]] inst taken
+    incr [expr {$taken ? "moved" : "added"}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus FIRM
+    flow_site_take [$inst getBBox]
+    dict set served [$inst getName] $iterm
+  }
+  set removed 0
+  set unconnected 0
+  foreach {net insts} $spare {
+    foreach inst $insts {
+      if {[dict exists $::flow_diode_keep [$inst getName]]} {
+        [$inst findITerm A] disconnect
+        incr unconnected
+      } else {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  set held 0
+  foreach name [dict keys $served] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![dict exists $::flow_diode_keep $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  global_connect
+  puts "diodes: $moved moved and $added added onto free sites within reach ($shifted of the sites made\
+    free by moving a cell), $removed idle removed, $unconnected idle unconnected, $held held in place,\
+    $unplaced pins without a site"
+  return $unplaced
+}
 
 # Faults for the final checks
 proc flow_check_diodes {} {
@@ -425,4 +826,52 @@ proc flow_check_diodes {} {
     puts "diode missing: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [llength $missing]
+}
+
+# Diodes of this flow that serve no pin: beyond the reach of every pin
+# of their net, or a second diode of one pin
+proc flow_check_idle_diodes {} {
+  set idle [lindex [flow_idle_diodes 1 $::flow_diode_keep] 2]
+  foreach inst [lrange $idle 0 19] {
+    puts "diode idle: [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+  }
+  return [llength $idle]
+}
+
+# Pins over their Liberty's slew or capacitance limit at either loaded
+# corner. The bond pins of the pads, whose load is the board's set by
+# the SDC, are counted apart.
+proc flow_check_electrical {} {
+  set pads [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match PAD* [[$inst getMaster] getType]]} {
+      dict set pads [$inst getName] 1
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set faults 0
+  set apart 0
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$} $line] || [regexp {^(Pin\s+Limit|-+$)} $line]} {
+      continue
+    }
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> pin limit value slack]
+        || $kind eq ""} {
+      error "electrical report line not understood: $line"
+    }
+    if {[dict exists $pads [join [lrange [split $pin /] 0 end-1] /]]} {
+      incr apart
+      continue
+    }
+    puts "electrical: $kind $pin $value against $limit"
+    incr faults
+  }
+  puts "electrical: $faults pins over their limits, $apart pad bond pins apart"
+  return $faults
 }

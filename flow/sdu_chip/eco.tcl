@@ -73,6 +73,7 @@ proc eco_repair_func {} {
   set_case_analysis 0 [get_ports scan_en]
   flow_macro_diodes 1
   detailed_placement
+  flow_settle_diodes 1
 }
 
 # One mode's constraints replace the other's in this session: the global
@@ -105,6 +106,7 @@ set shift_before [eco_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
 flow_macro_diodes 1
 detailed_placement
+flow_settle_diodes 1
 flow_report_timing 5_2_eco_shift extracted
 puts "eco: [eco_count_changed $shift_before] cells added or moved for shift hold"
 

@@ -12,8 +12,10 @@
 #     that fewer cells are added
 #   - gates that the ECO added are sized up on the extracted wires,
 #     with every start cell held
+#   - slew and capacitance are repaired on free nets over their limits
 #   - hold is repaired on the nets of the register paths under the
 #     hold margin, on placement estimates of the new nets
+#   - pins without a diode within reach take one on a free site
 # Changed nets lose their wires and get global routes for the next
 # routing stage.
 source flow/sdu_chip/setup.tcl
@@ -42,6 +44,7 @@ flow_report_timing ${stage}_before extracted
 flow_report_register_hold ${stage}_before
 
 set start_cells [eco_read_list $build_dir/eco_start_cells.txt]
+set ::flow_diode_keep $start_cells
 set start_nets  [eco_read_list $build_dir/eco_start_nets.txt]
 set free_nets   [eco_read_list $build_dir/eco_free_nets.txt]
 set cells_before [eco_cells]
@@ -280,6 +283,12 @@ eco_close_trade $eco_close_setup_ns $eco_close_hold_ns
 report_worst_slack -max -digits 3
 repair_timing -setup -setup_margin $eco_close_setup_ns -sequence sizeup
 report_worst_slack -max -digits 3
+# Pins over their slew or capacitance limits on the extracted wires are
+# repaired where their nets are free; held nets are left as they are
+if {[flow_check_electrical]} {
+  repair_design -slew_margin 10 -cap_margin 10
+  flow_check_electrical
+}
 estimate_parasitics -placement
 eco_read_spefs $build_dir/$start
 # The hold repair stops (RSZ-3009) on a net that it would buffer while
@@ -313,16 +322,11 @@ eco_release $held
 eco_revert_start $cells_before $start_cells
 report_worst_slack -max -digits 3
 flow_report_register_hold ${stage}_estimate
-# Only pins left without any diode get one here: a pin whose diode lies
-# beyond the 40 um reach keeps it, since each added diode is a cell
-# added and its legalization moves neighbours (161 diodes and 689 cells
-# in the first pass of run eco_close)
-set reach_um $macro_diode_reach_um
-set macro_diode_reach_um 1e6
-flow_macro_diodes 1
-set macro_diode_reach_um $reach_um
 set locked [eco_lock_start $start_cells]
 detailed_placement
+# Pins without a diode within reach take one on a free site, which
+# moves no neighbour; idle added diodes are removed
+flow_settle_diodes 1
 eco_unlock $locked
 check_placement -verbose
 puts "eco: [eco_count_changed $cells_before] cells added, resized or moved"

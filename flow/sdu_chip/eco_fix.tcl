@@ -167,6 +167,7 @@ repair_timing -hold -hold_margin $eco_hold_margin_ns -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 flow_macro_diodes 1
 detailed_placement
+flow_settle_diodes 1
 flow_report_timing 5_3_fix_repair extracted
 puts "eco: [eco_count_changed $before] cells added, resized or moved"
 
@@ -202,6 +203,7 @@ if {[llength $late] || $spread > $skew_width_ns || $setup < $eco_setup_floor_ns}
   }
   flow_macro_diodes 1
   detailed_placement
+  flow_settle_diodes 1
   set unrouted [eco_unroute_changed $before $nets_before]
   global_route -end_incremental
   puts "eco: $unrouted nets with new global routes in the second round"

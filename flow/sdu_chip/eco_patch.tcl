@@ -149,6 +149,8 @@ close $channel
 # starts. Removed inside it, the antenna repair after detailed routing
 # later crashed on a removed instance (signal 11 in setDiodeLoc).
 set cells_before [eco_cells]
+# Diodes of the start layout are neither moved nor removed
+set ::flow_diode_keep $cells_before
 set nets_before  [eco_nets]
 
 # The diode beside a macro endpoint follows it to its new net
@@ -358,6 +360,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+flow_settle_diodes 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -410,6 +413,7 @@ eco_release $held
 flow_macro_diodes 1
 set locked [eco_lock_start $cells_before]
 detailed_placement
+flow_settle_diodes 1
 eco_unlock $locked
 check_placement -verbose
 puts "eco: [eco_count_changed $repair_before] cells added or resized by the repair"

@@ -55,6 +55,7 @@ eco_endpoint_slack "$start extracted"
 # Repair
 #--------------------------------------------------------------
 set start_cells [eco_read_list $build_dir/eco_start_cells.txt]
+set ::flow_diode_keep $start_cells
 set free_nets   [eco_read_list $build_dir/eco_free_nets.txt]
 set free_cells  [eco_read_list $build_dir/eco_free_cells.txt]
 set start_nets  [eco_read_list $build_dir/eco_start_nets.txt]
@@ -96,6 +97,7 @@ eco_release $held
 flow_macro_diodes 1
 set locked [eco_lock_start $start_cells]
 detailed_placement
+flow_settle_diodes 1
 eco_unlock $locked
 check_placement -verbose
 puts "eco: [eco_count_changed $cells_before] cells added or resized by the repair round"

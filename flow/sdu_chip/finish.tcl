@@ -24,16 +24,19 @@ if {![string is integer -strict $antennas]} {
   error "check_antennas gave no count"
 }
 incr faults $antennas
-# A macro pin without a diode of its own on its net is a fault. One whose
-# diode legalization left further than the placement's reach is counted
-# apart: the antenna ratio in the GDS (make check-antenna) judges it.
+# A macro pin without a diode of its own on its net is a fault, and so is
+# a diode that serves no pin: it only loads the net. A pin whose diode
+# lies beyond the reach is counted apart: the antenna ratio in the GDS
+# (make check-antenna) judges it.
 set far [llength [flow_diode_missing [flow_diode_pins 1]]]
 set reach $macro_diode_reach_um
 set macro_diode_reach_um 1e6
 set diodes [flow_check_diodes]
 set macro_diode_reach_um $reach
 incr faults $diodes
-puts "finish diodes: $far macro pins with their diode further than $reach um"
+set idle [flow_check_idle_diodes]
+incr faults $idle
+puts "finish diodes: $far macro pins with their diode further than $reach um, $idle idle diodes"
 # Port nets join a pad to its bond pad by overlap and have no wire.
 set unrouted 0
 foreach net [$block getNets] {
@@ -44,7 +47,8 @@ foreach net [$block getNets] {
   }
 }
 incr faults $unrouted
-puts "finish checks: $faults faults ($antennas antenna violations, $diodes macro pins without a diode, $unrouted unrouted nets)"
+puts "finish checks: $faults faults ($antennas antenna violations, $diodes macro pins without a diode,\
+  $idle idle diodes, $unrouted unrouted nets)"
 
 #--------------------------------------------------------------
 # Database, DEF, netlist and parasitics
@@ -60,7 +64,13 @@ eco_read_corners 6_final
 flow_report_timing 6_final extracted
 flow_report_register_hold 6_final
 flow_report_clock 6_final {slow fast}
+# Slew and capacitance on the extracted wires, after the last diodes
+set electrical [flow_check_electrical]
+incr faults $electrical
+puts "finish electrical: $electrical pins over their slew or capacitance limits"
 
+# A failed check leaves no database behind, so the stage runs again
 if {$faults} {
+  file delete $build_dir/6_final.odb
   error "finish checks failed: $faults faults"
 }

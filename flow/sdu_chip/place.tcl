@@ -42,6 +42,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 flow_macro_diodes 0
 detailed_placement
+flow_settle_diodes 0
 
 # Setup repair at the slow corner
 estimate_parasitics -placement
@@ -49,6 +50,7 @@ repair_timing -setup -setup_margin $setup_margin_ns -repair_tns 100 -max_utiliza
   -sequence unbuffer,sizeup,swap,buffer,clone
 flow_macro_diodes 0
 detailed_placement
+flow_settle_diodes 0
 optimize_mirroring
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose

@@ -42,6 +42,7 @@ repair_timing -setup -setup_margin $grt_setup_margin_ns -max_utilization 75 -seq
 set_case_analysis 0 [get_ports scan_en]
 flow_macro_diodes 1
 detailed_placement
+flow_settle_diodes 1
 global_route -end_incremental
 
 # Antennas: diodes beside the inputs that break the ratio, then the
