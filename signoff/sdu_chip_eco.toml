@@ -37,21 +37,22 @@ model = ["$results/src/tb/sdu_hist_sram_model.v",
 # The ECO starts from the routed 1.0 chip. Logic is not kept, since the
 # change is functional. The changed nets, and the neighbours that the
 # router moves for them, are routed again (doc/plan.rst, section 12.3).
-# The buffers named one by one lie outside the banks on the old cones'
-# nets; they are those of the 1.0 database that the flow builds now, and
-# the patch stage lists every cell it removes in eco_removed.txt.
+# The buffers named one by one are repair buffers on the old cones' nets
+# that the patterns miss; they are those of the 1.0 database that the
+# flow builds now, and the patch stage lists every cell it removes in
+# eco_removed.txt.
 [frozen]
 start  = "build/sdu_chip/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_core/u_hbank*/_*_", "u_core/u_hbank*/hold*", "u_core/u_hbank*/fanout*",
           "u_core/u_hbank*/eco_detour_*", "u_core/u_hist*/hold*", "u_core/u_hist*/wire*",
           "u_core/u_hist*/load_slew*",
+          "u_core/u_hbank0/rebuffer15259", "u_core/u_hbank0/rebuffer15260",
           "u_core/wire6983", "u_core/wire7000", "u_core/wire7016", "u_core/wire7018",
           "u_core/wire7062", "u_core/wire7114", "u_core/wire7162", "u_core/wire7164",
-          "u_core/hold14466", "u_core/hold15126",
-          "hold15152", "hold15375", "load_slew14851", "load_slew16236", "load_slew16238",
-          "load_slew16239", "wire14850", "wire14852", "wire14853", "wire15268", "wire15269",
-          "wire16237"]
+          "u_core/hold14477", "u_core/hold15077",
+          "hold15454", "hold15685", "load_slew15261", "wire14853", "wire14854", "wire14855",
+          "wire14856"]
 reason = "the cells of the old cones of the changed registers and SRAM write data are removed, with their repair and hold buffers"
 
 # Bounds from the cone counts before the ECO ran (doc/plan.rst, 12.3)

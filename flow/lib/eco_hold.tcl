@@ -207,3 +207,64 @@ proc eco_release_nets {held} {
     }
   }
 }
+
+# The router's reader of routed wires ends a path at a turn only when the
+# next point has no wire extension; at a turn whose next point carries
+# one, it joins the points before and after the turn into one diagonal
+# segment and stops (DRT-1010). The router writes such turns itself, at
+# SRAM pins among others (1,521 nets of the 1.0 database of run
+# diode_settle). Their wires are removed before a routing session reads
+# them, and the nets are routed again from their guides. Returns the
+# count.
+proc eco_unroute_turn_ext {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    # Points of the current run: a path or junction starts with an x and
+    # a y for one point, a colinear start or a via gives one point
+    set points 0
+    set pair 0
+    set last ""
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+      set op [$wire getOpcode $i]
+      set code [expr {$op & 31}]
+      switch -- $code {
+        0 - 1 - 2 {
+          set points 0
+          set pair 1
+          set last ""
+        }
+        6 {
+          set points 1
+          set pair 0
+          set last ""
+        }
+        7 - 8 {
+          set points 1
+          set last ""
+        }
+        4 - 5 {
+          if {$pair} {
+            if {$code == 5} {
+              set points 1
+              set pair 0
+            }
+            continue
+          }
+          if {($op & 0x80) && $points >= 2 && $last ne "" && $last != $code} {
+            odb::dbWire_destroy $wire
+            incr count
+            break
+          }
+          incr points
+          set last $code
+        }
+      }
+    }
+  }
+  return $count
+}

@@ -68,6 +68,7 @@ if {$step eq "free"} {
   #------------------------------------------------------------
   flow_load_corners ${stage}_held
   set block [ord::get_db_block]
+  puts "route: [eco_unroute_turn_ext $block] nets with a turn before an extended point unrouted"
   set locked [eco_lock_all $block]
   set held [eco_hold_nets $block 0.3 1]
   remove_fillers
