@@ -545,25 +545,32 @@ redoes a stage when the content of its inputs changes.
 The router's antenna check sees neither the wire nor the gates inside an
 SRAM, and an SRAM's own wire takes up to 41% of an input's limit. So every
 SRAM input, and every cell input that an SRAM output drives, has an
-sg13g2_antennanp of its own on its net. Placement puts them in before
-legalization, 12 um outside the macro across its nearest edge or at the
-cell pin, and every later stage that adds or moves a pin of such a net
-adds a diode for each pin that has none within 40 um (centre to centre,
-Manhattan) before its legalization, which can push diodes further in
-crowded rows. The finish stage counts a pin without a diode of its own
-as a fault and reports those whose diode lies further than 40 um; the
+sg13g2_antennanp of its own on its net within 40 um of the pin (centre to
+centre, Manhattan). The pins and diodes of a net are matched so that each
+diode serves one pin and as many pins as possible are served. Placement
+puts the diodes in before legalization, 12 um outside the macro across its
+nearest edge or at the cell pin, and a diode that serves a pin is then
+held in place (FIRM), so that later legalizations move other cells, not
+it. After the legalization of every later stage that adds or moves a pin
+of such a net, the flow (flow_settle_diodes):
+
+#. gives a pin without a diode the nearest diode within reach that serves
+   no pin, which changes nets and stays in place;
+#. puts a diode for each pin still without one on the free site nearest
+   its point within reach; where no site is free, a single-row cell off
+   the clock nets that finds a free site within 30 um moves there and
+   gives up its own (never a start cell in the ECO);
+#. removes every diode of the flow that serves no pin (in the ECO a start
+   diode is unconnected instead, since start cells stay).
+
+The finish stage counts as faults a pin without a diode, a diode of the
+flow that serves no pin, and a pin over its Liberty's slew or capacitance
+limit on the extracted wires at either corner; the bond pins of the pads,
+whose load is the board's, are counted apart, and a failed finish leaves
+no database. 5_4_setup, and 7_5_close on free nets, repair slew and
+capacitance when a pin is over its limit on the extracted wires. The
 antenna ratios themselves are measured on the GDS (``make
 check-antenna``).
-
-A diode that legalization pushed beyond 40 um stays on its net when the
-next stage adds another, so diodes gather on the nets of crowded SRAM
-edges. In run eco_close the 1.0 database held 3,717 diodes (2,626 from
-placement, 1,091 from later stages), 238 pins still had their nearest
-diode beyond 40 um, and the net of hist1's B_MEN and B_WEN carried ten
-diodes over 150 um behind a buf_1. That wire takes the SRAM input slews
-over the macro's 0.595 ns at the slow corner (section 4 of the README
-lists the pins). The flow does not yet remove a far diode, nor repair
-slew after the last diodes are added.
 
 The signoff command judges timing, IR drop, DRC, LVS and the figures of the
 workload run. The project's scripts check clock insertion delay and skew,
@@ -666,8 +673,9 @@ build/sdu_chip_eco. The table below names them.
                                                  scaling, global routes of the changed nets
    7_4_route   as 7_2_route                      the nets of that repair routed
    7_5_close   flow/sdu_chip/eco_close.tcl       added diodes exchanged for unconnected start
-                                                 diodes, setup sizing of added gates and hold
-                                                 repair on the extracted routed wires
+                                                 diodes, setup sizing of added gates, slew,
+                                                 capacitance and hold repair on the extracted
+                                                 routed wires, diodes on free sites
    7_6_route   as 7_2_route                      the nets of those fixes routed
    ==========  ================================  ================================================
 
@@ -698,18 +706,23 @@ first lets each antenna diode that the ECO added give way to an
 unconnected diode of the removed cones within the 40 um reach, where
 every pin of the net keeps a diode of its own, so that fewer cells are
 added. It then sizes up added gates on paths under 0.3 ns of setup,
-with every start cell held, and repairs hold to 0.05 ns on the nets of
+with every start cell held, repairs slew and capacitance on free nets
+when a pin is over its limit, and repairs hold to 0.05 ns on the nets of
 register paths under 0.15 ns of hold, keeping 0.2 ns of setup; a start
 cell on such a path gives its pins to the hold buffers and keeps its
-size. Only the nets that these fixes change are routed again in
-7_6_route.
+size. Pins left without a diode within reach take one on a free site.
+Only the nets that these fixes change are routed again in 7_6_route.
 
 A routing stage first routes the nets without wires with every other
 routed net held as special wiring, but for nets with Metal1 or Metal2
 shapes beside pins that the router must reach; a clock net is freed
 only beside pins of new cells. A free run then finishes with the 13
 clock nets of the double-width rule (trunk, branch and tap) still held,
-so that they keep their 1.0 wires. The clock tree is not rebuilt. The
+so that they keep their 1.0 wires. The router's reader joins a turn
+whose next point carries a wire extension into one diagonal segment and
+stops (DRT-1010), and the router writes such turns itself: a free net
+with one is routed again in the held run, and the others stay held
+through the free run. The clock tree is not rebuilt. The
 router moves unchanged wires beside the changed nets where it needs
 room, so nets_rerouted counts more nets than the stages unrouted.
 

@@ -113,7 +113,7 @@ proc eco_shape_near {bins bin x1 y1 x2 y2} {
 # reached among the same clock wires in 1.0. With ndr_only the clock
 # nets of the non-default rule alone are held (the free run). Returns
 # {net wire guides ...} for eco_release_nets.
-proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0} {start_cells {}}} {
+proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0} {start_cells {}} {always {}}} {
   eco_layer_ids
   set units [$block getDbUnitsPerMicron]
   set halo [expr {round($halo_um * $units)}]
@@ -132,11 +132,12 @@ proc eco_hold_nets {block {halo_um 0.3} {ndr_only 0} {start_cells {}}} {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {$ndr_only && [$net getNonDefaultRule] eq "NULL"} {
+    set kept [dict exists $always [$net getName]]
+    if {$ndr_only && [$net getNonDefaultRule] eq "NULL" && !$kept} {
       continue
     }
     set shapes [eco_held_shapes $net]
-    if {[$net getNonDefaultRule] eq "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL" && !$kept} {
       set near 0
       set near_bins [expr {[$net getSigType] eq "CLOCK" ? $clock_bins : $bins}]
       foreach shape $shapes {
@@ -213,11 +214,11 @@ proc eco_release_nets {held} {
 # one, it joins the points before and after the turn into one diagonal
 # segment and stops (DRT-1010). The router writes such turns itself, at
 # SRAM pins among others (1,521 nets of the 1.0 database of run
-# diode_settle). Their wires are removed before a routing session reads
-# them, and the nets are routed again from their guides. Returns the
-# count.
-proc eco_unroute_turn_ext {block} {
-  set count 0
+# diode_settle). Returns the names of the routed signal nets that have
+# one; the routing stage removes the wires of those it leaves free and
+# holds the others.
+proc eco_turn_ext_nets {block} {
+  set names {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} {
@@ -256,8 +257,7 @@ proc eco_unroute_turn_ext {block} {
             continue
           }
           if {($op & 0x80) && $points >= 2 && $last ne "" && $last != $code} {
-            odb::dbWire_destroy $wire
-            incr count
+            lappend names [$net getName]
             break
           }
           incr points
@@ -266,5 +266,5 @@ proc eco_unroute_turn_ext {block} {
       }
     }
   }
-  return $count
+  return $names
 }

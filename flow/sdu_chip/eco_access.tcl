@@ -9,18 +9,14 @@
 # the router kept the design that it had read, holds left out. So the
 # access points are computed here, in a session of their own with every
 # net a signal net, and saved with the fill cells in the database that
-# the stage reads. Wires that the router cannot read back lose their
-# routes first (eco_unroute_turn_ext, flow/lib/eco_hold.tcl).
+# the stage reads.
 source flow/sdu_chip/setup.tcl
 source flow/lib/flow.tcl
-source flow/lib/eco_round.tcl
-source flow/lib/eco_hold.tcl
 set_thread_count $flow_threads
 
 set from  $::env(ECO_FROM)
 set stage $::env(ECO_STAGE)
 read_db $build_dir/$from.odb
-puts "route: [eco_unroute_turn_ext [ord::get_db_block]] nets with a turn before an extended point unrouted"
 filler_placement $filler_cells
 global_connect
 pin_access

@@ -68,9 +68,14 @@ if {$step eq "free"} {
   #------------------------------------------------------------
   flow_load_corners ${stage}_held
   set block [ord::get_db_block]
-  puts "route: [eco_unroute_turn_ext $block] nets with a turn before an extended point unrouted"
+  # Wires that the router cannot read back stay held through the free run
+  set turns [dict create]
+  foreach name [eco_turn_ext_nets $block] {
+    dict set turns $name 1
+  }
+  puts "route: [dict size $turns] nets with a turn before an extended point held"
   set locked [eco_lock_all $block]
-  set held [eco_hold_nets $block 0.3 1]
+  set held [eco_hold_nets $block 0.3 1 {} $turns]
   remove_fillers
   set antennas [eco_route_round $drc_report $antenna_report $route_end_iteration]
   eco_release_nets $held
@@ -91,6 +96,13 @@ if {$step eq "free"} {
   set block [ord::get_db_block]
   set locked [eco_lock_all $block]
   set held [eco_hold_nets $block 0.3 0 [eco_read_list $build_dir/eco_start_cells.txt]]
+  # Free nets whose wires the router cannot read back are routed again
+  set turns 0
+  foreach name [eco_turn_ext_nets $block] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    incr turns
+  }
+  puts "route: $turns free nets with a turn before an extended point unrouted"
   detailed_route -output_drc $held_report -droute_end_iter $eco_held_iterations -no_pin_access -verbose 1
   puts "route: held run [expr {[llength $held] / 3}] nets held, [flow_count_markers $held_report] DRC markers"
   eco_release_nets $held
