@@ -80,6 +80,8 @@ Area is the standard-cell area, buffers and ties included.
    eco_close, pass 2 fin       eco        -0.153    -0.367     -0.015     --        0    --
    eco_close, pass 3 fin       eco        0.071     0.000      0.042      --        0    --
    eco_close                   sign-off   0.071     0.000      0.042      0         0    1,208,454
+   diode_settle, 1.0 final     eco        0.176     0.000      0.095      --        0    --
+   diode_settle, 1.0           sign-off   0.176     0.000      0.089      0         73k  1,202,300
    ==========================  =========  ========  =========  =========  ========  ===  ==========
 
 The first placement row is before timing repair was added, and its area
@@ -217,4 +219,6 @@ register hold at the fast corner, as in the rows above them. The
 eco_close rows (runs/eco_close.rst) are sign-off of the 1.0 database of
 run macro_diodes, the ECO's final database of each of the run's three
 passes in the flow's extraction, and the ECO's sign-off of the last
-pass with its cell area.
+pass with its cell area. The diode_settle rows (runs/diode_settle.rst)
+are the finish stage of the rebuilt 1.0 database and its sign-off, whose
+DRC deck read 73,438 markers, nearly all of minimum metal area.

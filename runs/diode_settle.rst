@@ -105,3 +105,39 @@ were not kept, so the two runs are compared only by their ends. Why the
 held run of attempt 3 stays near 18,000 violations (shorts on Metal3
 foremost) was not traced: its DRC report and violation map were not
 read. No 1.1 database, GDS or sign-off exists for this layout.
+
+5 Sign-off of release 1.0
+=========================
+
+``make signoff-1.0`` on the rebuilt database (8 jobs, beside the ECO
+attempts) read SIGNOFF FAIL: 26 checks passed, routing and drc failed,
+mutants open. The results are listed below.
+
+.. table:: Sign-off of release 1.0 in run diode_settle
+
+   ==========  =======================================================
+   Check       Result
+   ==========  =======================================================
+   electrical  28 of 28 passed: no pin over its slew, capacitance or
+               fanout limit
+   slack       60 of 60 passed: setup +0.176 ns, hold +0.089 ns
+   rtl         7 of 7 passed
+   lvs         26 of 26 passed
+   routing     failed: Min_Area 16,214 on Metal2, 2,160 on Metal3, 722
+               on Metal4; Metal2 spacing 6; one Metal2 width; top_layer
+               as its pending row
+   drc         failed: M2.d 61,777, M3.d 8,797, M4.d 2,859, M2.b 3,
+               M2.a 2
+   ==========  =======================================================
+
+The min-area markers are new: the layouts of runs signoff_release2 and
+eco_close passed both checks. They stand at short wire ends, many on
+clock nets, and they are likely of one cause with the 1,521 wires that
+turn just before a point with a zero extension, which this database
+alone holds; that was not checked. The own checks on the same database
+passed: scan shift through 4 chains of 1,974 flops, reset_x,
+check_layers, check_final, check_clock (insertion 3.355 ns, skew
+0.492 ns), check_current (34.3%), and on its GDS the strict antenna deck
+reads no marker and TM2.bR no pair. ``make eco-route
+ECO_VARIANT=inplace``, which routes every wire again, also stopped on
+DRT-1010 in its first session.

@@ -3,20 +3,20 @@ sdu_chip,bench_event_cycles,448
 sdu_chip,bench_sort_latency_cycles,737
 sdu_chip,bench_workload_end_ns,5.52033e+06
 sdu_chip,bench_workload_start_ns,5.33641e+06
-sdu_chip,cell_area_um2,1.20829e+06
+sdu_chip,cell_area_um2,1.20231e+06
 sdu_chip,core_area_um2,3.86358e+06
 sdu_chip,die_area_um2,7.24686e+06
-sdu_chip,excepted_endpoints,6424
+sdu_chip,excepted_endpoints,6592
 sdu_chip,exceptions,26
-sdu_chip,hold_slack_ns,0.080597
+sdu_chip,hold_slack_ns,0.089006
 sdu_chip,max_delays_ns,99.666
 sdu_chip,multicycles,3
 sdu_chip,period_ns,8.333
-sdu_chip,power_mw,97.0639
-sdu_chip,setup_slack_ns,0.043801
+sdu_chip,power_mw,97.0688
+sdu_chip,setup_slack_ns,0.176121
 sdu_chip,synth_cells,55759
-sdu_chip,timed_endpoints,65855
-sdu_chip,wire_length_um,4.12788e+06
+sdu_chip,timed_endpoints,65939
+sdu_chip,wire_length_um,4.089e+06
 sdu_chip_eco,bench_event_cycles,448
 sdu_chip_eco,bench_sort_latency_cycles,737
 sdu_chip_eco,bench_workload_end_ns,5.52033e+06
